@@ -1,0 +1,452 @@
+Burwell-VD specification
+========================
+
+Burwell-VD decodes the 2.75 bit/symbol option of the CCSDS four-dimensional
+8PSK trellis-coded modulation (4D-8PSK-TCM). It takes one 4D symbol (four
+8PSK soft symbols) per cycle of the 80 MHz core clock from the demodulator and
+gives the frame synchronizer 11 decoded bits per cycle, 880 Mbit/s. It is a
+flat block in sky130hd with ten SRAM macros, about 38,000 cell instances, and
+a register ring on its own 25 MHz clock for configuration and status.
+
+The code is defined in the CCSDS recommendation *Radio Frequency and
+Modulation Systems, Part 1: Earth Stations and Spacecraft* (CCSDS 401.0-B),
+section 2.4.17B (4D-8PSK-TCM), and summarised in the CCSDS report
+*Bandwidth-Efficient Modulations: Summary of Definition, Implementation, and
+Performance* (CCSDS 413.0-G), section 3. The metric decomposition, the
+quantization and the survivor memory follow Rahman and Cowley, *1.672 Gbit/s
+FPGA based Viterbi decoder for 4D 8PSK TCM*, Digital Signal Processing 20
+(2010), sections 2 and 3.
+
+Port and register details are in the interface description
+(``doc/interface.rst``). The review findings and the tests that cover them are
+in ``doc/design_review.rst``.
+
+
+Code and trellis
+----------------
+
+Each 4D symbol carries 11 information bits w1 to w11. The transmitter works in
+four steps.
+
+1. Differential precoding. The three rotation-sensitive bits form the
+   number u = 4 w11 + 2 w8 + w4. The precoder sends v = (u + v') mod 8, where
+   v' is its previous output (0 at the start), and sets x11, x8 and x4 to the
+   bits of v. Every other bit passes unchanged (xk = wk).
+2. Convolutional encoding. A 64-state systematic feedback encoder of rate 3/4
+   with parity-check polynomials h3 = 050, h2 = 024, h1 = 006 and h0 = 103
+   (octal) takes x1, x2 and x3 and adds the parity bit x0.
+3. Mapping. The twelve bits x0 to x11 select four 8PSK points Z0 to Z3
+   (natural mapping, point k at angle k pi/4):
+
+   .. code-block:: text
+
+      Z0 = A
+      Z1 = A + B
+      Z2 = A + C
+      Z3 = A + B + C + D          (all mod 8)
+
+      A = 4 x11 + 2 x8 + x4
+      B = 4 x10 + 2 x6 + x2
+      C = 4 x9  + 2 x5 + x1
+      D = 4 x7  + 2 x3 + x0
+
+4. Modulation. The points are sent in the order Z0, Z1, Z2, Z3.
+
+A rotation of the carrier by pi/4 adds 1 to every Zk, which only changes A, so
+the code is transparent to it and the precoding removes its effect on the
+data.
+
+Encoder state
+~~~~~~~~~~~~~
+
+We hold the encoder in observer form. The state is s = s5..s0, the parity bit
+is x0 = s0, and the next state n is
+
+.. code-block:: text
+
+   n5 = s0
+   n4 = s5 ^ x3
+   n3 = s4 ^ x2
+   n2 = s3 ^ x3
+   n1 = s2 ^ x2 ^ x1
+   n0 = s1 ^ s0 ^ x1
+
+Bit i of the new state collects the terms of degree i+1 of the polynomials, so
+h0 = D^6 + D + 1 gives the feedback of s0 into n5 and n0, h1 = D^2 + D puts x1
+into n1 and n0, h2 = D^4 + D^2 puts x2 into n3 and n1, and h3 = D^5 + D^3 puts
+x3 into n4 and n2. The model checks this form against a direct evaluation of
+the parity-check equation on random sequences.
+
+Trellis
+~~~~~~~
+
+Each state has eight branches, one for each input j = 4 x3 + 2 x2 + x1. The
+predecessor of state n on input j is
+
+.. code-block:: text
+
+   s0 = n5
+   s5 = n4 ^ x3
+   s4 = n3 ^ x2
+   s3 = n2 ^ x3
+   s2 = n1 ^ x2 ^ x1
+   s1 = n0 ^ n5 ^ x1
+
+so the eight predecessors of n differ only in the bits that the inputs reach.
+Every branch into n has the same parity bit x0 = s0 = n5. The branch carries
+the subset number S = 8 x3 + 4 x2 + 2 x1 + x0 = 2 j + n5, and the 256 points
+of that subset are its parallel transitions, chosen by the eight uncoded bits
+x4 to x11.
+
+The states fall into eight butterfly groups. The group of state n is
+
+.. code-block:: text
+
+   g = 4 n5 + 2 (n4 ^ n2) + (n3 ^ n1 ^ n0 ^ n5)
+
+and all eight states of a group share the same eight predecessors, which are
+the states s with s0 = g[2], s5 ^ s3 = g[1] and s4 ^ s2 ^ s1 = g[0]. For
+example group 0 holds states 0, 3, 9, 10, 20, 23, 29 and 30, and its
+predecessors are 0, 6, 18, 20, 40, 46, 58 and 60.
+
+This is not a shift-register trellis. State 0 reaches state 0 directly (j = 0)
+and also through state 20 in two steps, one step reaches 8 states, two reach
+32 and three reach all 64. The bounds below therefore use three steps.
+
+
+Metric arithmetic
+-----------------
+
+The decoder keeps the distance arithmetic of the reference decoder: 5-bit
+inputs, coset survivors per 8PSK symbol, 2D and 4D sums, 5-bit branch metrics
+and 7-bit modulo path metrics. Every rule here is exact, and the reference
+model (``model/``) computes the same integers.
+
+Soft symbols
+~~~~~~~~~~~~
+
+Symbol k of a 4D symbol lies on ``in_data[10k+9:10k]``, with I in the upper
+five bits and Q in the lower five, each in two's complement (-16 to 15).
+
+Coset survivors
+~~~~~~~~~~~~~~~
+
+Each 8PSK constellation splits into four cosets of antipodal pairs,
+c = {c, c+4} for c = 0 to 3. The nearer point of a pair is the one on the same
+side of the pair's axis, and its squared distance falls as the magnitude of
+the projection on that axis grows. We form the projections
+
+.. code-block:: text
+
+   P0 = I        P1 = I + Q        P2 = Q        P3 = Q - I
+
+scale them to a common unit (the diagonal ones carry a factor of 1/sqrt 2,
+and 181/128 approximates sqrt 2 to 0.02%)
+
+.. code-block:: text
+
+   M0 = 4096 - 181 |P0|      M1 = 4096 - 128 |P1|
+   M2 = 4096 - 181 |P2|      M3 = 4096 - 128 |P3|
+
+and take Mc (13 bits, 0 to 4096) as the coset survivor metric. The choice bit
+of coset c is 1 when Pc < 0, which selects point c + 4, and 0 otherwise
+(point c, also on a tie at Pc = 0).
+
+4D subset metrics
+~~~~~~~~~~~~~~~~~
+
+For a subset S with bits x0 to x3, the points of S have cosets
+
+.. code-block:: text
+
+   c0 = a + R0,   c1 = a + 2 b + R1,   c2 = a + 2 e + R2,   c3 = a + 2 b + 2 e + R3   (mod 4)
+
+where the combination index q = 8 e + 4 b + a runs over a = 0 to 3 and b, e
+= 0 or 1 (a = 2 x8 + x4, b = x6, e = x5), and the subset's offsets are the
+residues of its coded bits, R0 = 0, R1 = x2, R2 = x1 and
+R3 = (x2 + x1 + 2 x3 + x0) mod 4.
+
+The symbol pairs (Z0, Z1) and (Z2, Z3) give 16 2D metrics each,
+M2A[c0][c1] = M(0)c0 + M(1)c1 and M2B[c2][c3] = M(2)c2 + M(3)c3, and the
+metric of a combination is M2A + M2B (15 bits). The subset metric M(S) is the
+smallest of its 16 combinations. On a tie the lowest combination index q wins.
+
+The winning combination and the four choice bits of its cosets give the
+transmitted point, Zk = ck + 4 chk, and from it the uncoded bits:
+
+.. code-block:: text
+
+   A = Z0                      gives x4 = A[0], x8 = A[1], x11 = A[2]
+   B = Z1 - Z0 (mod 8)         gives x6 = B[1], x10 = B[2]
+   C = Z2 - Z0 (mod 8)         gives x5 = C[1], x9 = C[2]
+   D = Z3 - Z1 - Z2 + Z0       gives x7 = D[2]  (mod 8; D[1:0] = 2 x3 + x0)
+
+The eight bits form the parallel-transition choice of the subset, packed as
+{x11, x10, x9, x8, x7, x6, x5, x4}.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+The branch metric unit subtracts the smallest of the 16 subset metrics,
+shifts right by 6 and clips at 15:
+
+.. code-block:: text
+
+   BM(S) = min(15, (M(S) - min over S' of M(S')) >> 6)
+
+The shift sets one branch-metric unit to about 8.5 squared input steps at an
+amplitude of 12, where neighbouring 8PSK points lie about 84 squared steps
+apart. The clip keeps the modulo compares exact, as derived next. The metric
+is held in 5 bits so that the clip level can be raised without a change of
+width.
+
+Path metrics and the modulo bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Path metrics are 7-bit and wrap modulo 128. For two 7-bit values a and b we
+say that a is greater than b when (a - b) mod 128 lies in 1 to 63. This is the
+true order whenever the true values differ by less than 64.
+
+The bound follows from the trellis. Branch metrics lie in 0 to B = 15 and at
+least one subset has a metric of 0 in every step. Take any two states a and b
+at step t, and let x be the state on the survivor of b three steps earlier.
+The survivor of b costs at least nothing after x, so PM(b, t) >= PM(x, t-3).
+State a is reachable from x in three steps, so PM(a, t) <= PM(x, t-3) + 3 B.
+The spread of the path metrics is therefore at most 3 B = 45. Two candidates
+into one state differ by at most the spread plus one branch metric, 4 B = 60,
+which is below 64. Two steps would not do, because the eight predecessors of a
+state are not all reachable in two steps from one earlier state, so the
+unclipped metric (B = 31) would allow candidate differences up to 124.
+
+The model searches for the largest candidate difference and spread that real
+input reaches (noisy input at low and high signal-to-noise ratio, misaligned
+blocks, rotated phase and saturated input), and measures what the clip at 15
+costs against a clip at 31 in decoded bit errors. An assertion in every ACS
+unit checks the bound on every compare.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+For state n and input j the candidate is
+C(j) = (PM(pred(n, j)) + BM(2 j + n5)) mod 128. The unit compares in pairs
+(0, 1), (2, 3), (4, 5) and (6, 7), and the upper index of a pair wins only
+when the lower candidate is greater. The four pair winners v0 to v3 go through
+six comparators, and winner i is selected when every v with a lower index is
+greater than vi and vi is greater than no v with a higher index. So the lowest
+index wins among equal candidates. The decision is the 3-bit index j of the
+selected candidate, and the new path metric is C(j).
+
+Trace-forward pointers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each state also carries a 6-bit pointer to the state on its survivor at the
+start of the current page. A page is 64 consecutive slots (see the pipeline
+below). The first valid step of a page loads each pointer with the number of
+the selected predecessor, and every later valid step copies the selected
+predecessor's pointer. A page-start flag outside the gated array records
+whether the page has had a valid step yet. Bubbles hold metrics and pointers.
+At the end of a page the effective pointer of a state is its own number if the
+page had no valid step, and its pointer otherwise.
+
+Alignment monitor arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A minimum tree over the 64 path metrics (pairs of neighbouring state numbers,
+the lower number winning unless it is greater, six levels) gives the smallest
+metric and, carried alongside, its state's effective pointer. The growth of
+the minimum over a valid step, (min(t) - min(t-1)) mod 128, lies in 0 to 15 by
+the bound above, so it unwraps exactly. The monitor sums the growth over a
+window of 2^(k+4) valid steps, where k (0 to 15) is the programmed window
+code, and flags the window when the sum is greater than the programmed
+24-bit threshold. The sum is at most 2^19 x 15, so 23 bits hold it.
+
+
+Data flow and pipeline
+----------------------
+
+Every unit behind the input register runs on cycles. The input register
+numbers each cycle with an 8-bit slot count and tags it valid when
+``in_valid`` was high, and a bubble otherwise. The tag (valid bit and slot)
+travels with the data through every stage. The ACS array holds its metrics and
+pointers on a bubble, the memories and delay lines still advance, the
+traceback keeps its state across a bubble entry, and the output drops
+``out_valid`` for it. The latency is therefore fixed in cycles, gaps or not.
+
+Slot 0 is the first rising edge of ``clk`` at which the core is out of reset.
+The reset synchronizer releases the core two rising edges after ``rst_n``
+rises, so if ``rst_n`` rises between edges R and R+1, slot 0 is edge R+3 and
+slot k is edge R+3+k. Pages are slots 64p to 64p+63 (slot count mod 256
+selects one of four pages of the survivor memory).
+
+.. list-table:: Units and latencies
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Registers from its input to its output
+   * - Input register
+     - ``burwell_vd``
+     - registers ``in_valid`` and ``in_data`` at the west edge, makes the tag
+     - 1 (edge k for slot k)
+   * - Symbol metric
+     - ``bvd_symbol_metric``
+     - projections, coset survivors and choice bits
+     - 2 (output after edge k+2)
+   * - Branch metric
+     - ``bvd_branch_metric``
+     - 2D and 4D sums, subset minima, normalization, clip, choices
+     - 5 (output after edge k+7)
+   * - ACS array
+     - ``bvd_acs_array``, ``bvd_acs_unit``
+     - 64 units, metrics, decisions and pointers
+     - 1 (state after edge k+8)
+   * - Alignment monitor
+     - ``bvd_align_monitor``
+     - minimum tree with pointers, growth per window
+     - 3 for the tree
+   * - Survivor memory and traceback
+     - ``bvd_traceback``
+     - decision memory, tag file, backward trace, reorder buffer
+     - see below
+   * - Parallel-transition delay
+     - ``bvd_pt_delay``
+     - 128 choice bits per slot, read back a fixed number of cycles later
+     - fixed delay
+   * - Output
+     - ``bvd_output``
+     - picks the uncoded bits, undoes the precoding, drives ``out_*``
+     - 2
+   * - Register ring node
+     - ``bvd_ring_node``
+     - ring protocol, registers, both crossings
+     - n/a
+
+Survivor memory and traceback
+-----------------------------
+
+Decisions of slot k (192 bits, state n at bits 3n+2 to 3n) are written to
+address k mod 256 of one 192-bit memory made of six 256x32 macros, and the
+tag bit of slot k to the same entry of a 256-entry tag file of flip-flops.
+The tag file resets to all bubbles, so nothing that was written before reset
+reaches the output.
+
+When page p ends, the monitor's tree gives the effective pointer of the
+minimum-metric state. This is the state at the boundary between pages p-1 and
+p on the most likely path, and the traceback of page p-1 starts from it. The
+traceback reads page p-1 backward, one entry per cycle, during page p+1. For a
+valid entry of slot k in state n with decision j, the decoded step is
+{x3, x2, x1, x0} = {j, n5} and the state becomes pred(n, j). A bubble entry
+gives a bubble step and keeps the state. Read data is registered next to the
+macros and again next to the trace logic, so the recursion (state register,
+64:1 select of three bits, predecessor) stays within one cycle.
+
+The decoded steps come out in reverse order. A 64-entry reorder buffer of
+five bits (the decoded step and its tag) restores the order. Its address
+direction alternates per page, so one buffer serves both writing and reading.
+
+Every macro is read on every cycle, because its read data is valid only until
+just after the next rising edge. Writing page p+1, reading page p-1 and
+holding page p use three of the four pages, and the fourth is slack.
+
+Parallel-transition delay and output
+------------------------------------
+
+The 128 parallel-transition bits of each slot (subset S at bits 8S+7 to 8S)
+go into four 512x32 macros at a write address that advances every cycle, and
+are read back a fixed number of cycles later, at the cycle at which the
+output stage takes the decoded step of the same slot. The output stage picks
+the eight bits of the decoded subset, undoes the precoding,
+u = (v - v') mod 8 with v = 4 x11 + 2 x8 + x4 and v' the previous valid v
+(0 after reset), and drives
+
+.. code-block:: text
+
+   out_data[i] = w(i+1)      i = 0 to 10
+   w1 = x1, w2 = x2, w3 = x3, w4 = u[0], w8 = u[1], w11 = u[2],
+   w5 = x5, w6 = x6, w7 = x7, w9 = x9, w10 = x10
+
+Decoded bits leave a fixed number of cycles after their symbol's slot,
+within the specification's 290 cycles.
+
+Unit interfaces
+---------------
+
+Every unit takes the tag of its input (``*_valid``, ``*_slot``) beside the
+data and passes it on with its own latency. All flip-flops reset
+asynchronously, active low, from the synchronized reset of their domain.
+Units with clock gates take ``scan_en`` for the gates' test enable.
+
+.. list-table:: Unit ports (core clock ``clk``, reset ``rst_n`` unless noted)
+   :header-rows: 1
+
+   * - Module
+     - Inputs
+     - Outputs
+   * - ``bvd_symbol_metric``
+     - ``in_valid``, ``in_slot[7:0]``, ``in_data[39:0]``
+     - ``sm_valid``, ``sm_slot[7:0]``, ``sm_metric[207:0]`` (symbol k, coset c
+       at bits 13(4k+c)+12 to 13(4k+c)), ``sm_choice[15:0]`` (bit 4k+c)
+   * - ``bvd_branch_metric``
+     - ``scan_en``, the ``sm_*`` outputs
+     - ``bm_valid``, ``bm_slot[7:0]``, ``bm_metric[79:0]`` (subset S at bits
+       5S+4 to 5S), ``bm_choice[127:0]`` (subset S at bits 8S+7 to 8S)
+   * - ``bvd_acs_array``
+     - ``scan_en``, ``bm_valid``, ``bm_slot``, ``bm_metric``
+     - ``acs_valid``, ``acs_slot[7:0]`` (tag of the step just taken),
+       ``acs_decision[191:0]`` (state n at bits 3n+2 to 3n),
+       ``acs_metric[447:0]`` (7n+6 to 7n), ``acs_pointer[383:0]`` (effective
+       pointer, 6n+5 to 6n)
+   * - ``bvd_acs_unit``
+     - the eight candidates' metrics, pointers and branch metrics, the page
+       start flag, the gated clock
+     - its metric, pointer and decision
+   * - ``bvd_align_monitor``
+     - ``scan_en``, ``acs_valid``, ``acs_slot``, ``acs_metric``,
+       ``acs_pointer``, ``cfg_window[3:0]``, ``cfg_threshold[23:0]``,
+       ``cfg_load``
+     - ``start_valid``, ``start_state[5:0]``, ``start_page[1:0]``,
+       ``status_growth[23:0]``, ``status_flag``, ``status_toggle``
+   * - ``bvd_traceback``
+     - ``scan_en``, ``acs_valid``, ``acs_slot``, ``acs_decision``,
+       ``start_valid``, ``start_state``, ``start_page``
+     - ``tb_valid``, ``tb_step[3:0]`` ({x3, x2, x1, x0}), in slot order
+   * - ``bvd_pt_delay``
+     - ``bm_choice[127:0]``; parameter ``DELAY``
+     - ``pt_choice[127:0]``, equal to ``bm_choice`` of ``DELAY`` cycles
+       earlier
+   * - ``bvd_output``
+     - ``tb_valid``, ``tb_step``, ``pt_choice``
+     - ``out_valid``, ``out_data[10:0]``
+   * - ``bvd_ring_node``
+     - ``ring_clk``, ``ring_rst_n`` (synchronized), ``ring_in_*``,
+       ``clk``, ``core_rst_n`` (synchronized), ``rst_n`` (the raw pin, for the
+       status receiver), ``test_mode``, ``scan_en``, ``status_*``
+     - ``ring_out_*``, ``cfg_window``, ``cfg_threshold``, ``cfg_load`` (core
+       domain)
+   * - ``bvd_sram_256x32``, ``bvd_sram_512x32``
+     - ``clk``, write port (``write_enable``, ``write_address``,
+       ``write_data``), read port (``read_address``)
+     - ``read_data``, valid after the next rising edge
+   * - ``bvd_clock_gate``
+     - ``clk``, ``enable``, ``test_enable``
+     - ``gated_clk``
+   * - ``bvd_sync``
+     - ``clk``, ``rst_n``, ``d``
+     - ``q``, two flip-flops later
+   * - ``bvd_reset_sync``
+     - ``clk``, ``rst_n`` (asynchronous), ``test_mode``
+     - ``sync_rst_n``, asserted at once and released after two edges,
+       or ``rst_n`` itself in test mode
+
+The monitor pulses ``start_valid`` three cycles after the ACS array took the
+last slot of a page (slot mod 64 = 63), with the effective pointer of the
+minimum-metric state in ``start_state`` and the page number (slot bits 7:6) in
+``start_page``.
+
+Instance names at the top are ``u_symbol_metric``, ``u_branch_metric``,
+``u_acs_array``, ``u_align_monitor``, ``u_traceback``, ``u_pt_delay``,
+``u_output`` and ``u_ring_node``. The ACS units are ``u_acs_array.g_state[n].u_unit``.
+The survivor macros are ``u_traceback.u_survivor_i.u_macro`` (i = 0 to 5, bits
+32i+31 to 32i of the decision word) and the parallel-transition macros are
+``u_pt_delay.u_delay_i.u_macro`` (i = 0 to 3).
