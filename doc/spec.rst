@@ -204,8 +204,11 @@ Path metrics and the modulo bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Path metrics are 7-bit and wrap modulo 128. For two 7-bit values a and b we
-say that a is greater than b when (a - b) mod 128 lies in 1 to 63. This is the
-true order whenever the true values differ by less than 64.
+say that a is greater than b when the 7-bit difference b - a is negative,
+that is when (b - a) mod 128 lies in 64 to 127. This is the true order
+whenever the true values differ by less than 64. (At a difference of exactly
+64 each value would count as greater than the other, which the bound below
+rules out.)
 
 The bound follows from the trellis. Branch metrics lie in 0 to B = 15 and at
 least one subset has a metric of 0 in every step. Take any two states a and b
@@ -450,3 +453,117 @@ Instance names at the top are ``u_symbol_metric``, ``u_branch_metric``,
 The survivor macros are ``u_traceback.u_survivor_i.u_macro`` (i = 0 to 5, bits
 32i+31 to 32i of the decision word) and the parallel-transition macros are
 ``u_pt_delay.u_delay_i.u_macro`` (i = 0 to 3).
+
+
+Alignment monitor
+-----------------
+
+A demodulator that has picked the wrong 4D block boundary, or a carrier phase
+that sits between two 8PSK phases, gives symbols that fit no codeword well.
+The survivors then gain metric quickly, so the growth of the smallest path
+metric measures how well the input fits the code. With correct alignment and
+moderate noise the minimum grows by about one unit per step, and a block
+misaligned by one symbol or a phase offset of pi/8 makes it grow several
+times faster.
+
+The monitor shares the minimum tree of the traceback start state. It sums the
+growth over windows of 2^(k+4) valid steps (16 to 2^19) and compares each sum
+with the threshold. A window of 16 steps lasts at least 200 ns, longer than
+the 120 ns that the ring needs to take a result, so every result reaches the
+ring. The default window is 1,024 steps with a threshold of 4,096, four units
+per step.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional period
+     - Scan shift period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 12.5 ns (80 MHz)
+     - 50 ns
+     - everything but the ring side of the ring node
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - 50 ns
+     - ring side of the ring node
+
+Each domain has an asynchronous, active-low reset (``rst_n``,
+``ring_rst_n``), released through a two-flop synchronizer that test mode
+bypasses. Only two things cross between the domains. Configuration goes to
+the core as held data with a toggle, and status comes back the same way.
+
+The configuration toggle flips one ring cycle after every write of a
+configuration register, and once in the first ring cycle after a ring reset,
+so the core takes the defaults after a ring reset. The core runs its toggle
+synchronizer from the first cycle after its own reset and loads the held
+configuration once, four cycles after the reset is released, taking the
+synchronizer's output as the last toggle seen. Every later change of the
+synchronized toggle loads again. So the core never keeps its own defaults
+while the ring holds other values, and a toggle that flips just as the core
+leaves reset, while the held bits are still settling, is followed by a second
+load with settled bits.
+
+The status toggle flips one core cycle after each window result is stored.
+The ring takes the held result when its synchronized toggle differs from the
+last value seen. A reset of either domain restarts this receiver. It clears
+the result, the count and the valid bit, and for four ring cycles after both
+resets are released it only follows the synchronized toggle. A toggle that
+falls with a core reset, or a synchronizer that restarts from 0 after a ring
+reset, is then never taken for a new window.
+
+There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
+``shift``, both are 1 and both clocks run at 20 MHz. Clock gates are
+``sky130_fd_sc_hd__sdlclkp`` cells behind ``bvd_clock_gate`` with their test
+enable on ``scan_en``. They gate the ACS array on valid steps, the data
+registers of the front pipeline, the tag file and the reorder buffer per group
+of eight entries, and the configuration registers. Every flip-flop is on a
+scan chain. Chains 0 to 6 hold the core flops and chain 7 the ring flops, so
+no chain crosses a domain, and no chain ends on a synchronizer's first stage.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Count
+     - Use
+     - Port 0
+     - Port 1
+   * - ``u_traceback.u_survivor_0`` to ``_5``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 6
+     - decisions, 192 bits by 256 slots (four pages)
+     - write every cycle
+     - read backward every cycle
+   * - ``u_pt_delay.u_delay_0`` to ``_3``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 4
+     - parallel-transition choices, 128 bits by 512 cycles
+     - write every cycle
+     - read at a fixed delay every cycle
+
+The macros have typical Liberty only, so timing at the slow and fast corners
+uses the typical views with a 10% derate, and figures that rest on them are
+estimates. They give read data after the falling clock edge and hold it only
+until about 1 ns after the next rising edge, and timing has no arc for that
+hold. Each macro's clock pins and the registers that capture its read data
+therefore hang on the same ungated leaf of the clock tree, and a script of
+our own checks that no capture register is clocked later than its macro.
+
+Their 0.04 ns slew limit on the address and mask pins is met by no cell. The
+flow works on a copy of their Liberty without that limit, the constraints set
+a maximum transition on those pins, and sign-off lists them as macro pins
+with a limit that no cell meets.

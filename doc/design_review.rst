@@ -1,0 +1,190 @@
+Burwell-VD design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and each of them worked concrete cases through it.
+A second review of the plan and the requirements added four cases on the
+survivor memory and the crossings. Every case below held for the plan as it
+then stood, and the plan was changed. The last column names the test or the
+run that shows the fix.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Predecessors wired as 8j + s[5:3] describe a shift-register code. The
+       CCSDS feedback encoder is different: state 0 reaches state 0 directly
+       and through state 20 in two steps, and two steps reach only 32 states,
+       so the array would decode another code.
+     - serious
+     - The trellis, the decision-to-predecessor map and the branch subsets
+       come from the encoder recursion (specification, "Code and trellis").
+       States form eight butterfly groups, and the bounds use three steps.
+     - The model checks every branch against an encoder run and shows that
+       the shift-register wiring differs. Bench run ``remerge`` decodes
+       noise-free input with two-step remerges exactly.
+   * - 2
+     - With the decoder stalled on ``in_valid`` gaps, a 100-cycle gap makes a
+       step leave 312 cycles after it arrived, the last steps of a pass never
+       leave, and a stalled read register repeats one SRAM word and loses the
+       next.
+     - serious
+     - Every unit behind the input register runs on cycles with tagged
+       bubbles. The ACS array holds, memories advance, the traceback keeps
+       its state across a bubble, and ``out_valid`` drops. Every macro is read
+       every cycle.
+     - Bench run ``gaps``: gaps of 79 to 200 cycles and input that stops,
+       every bit checked, latency measured across the gaps.
+   * - 3
+     - The 7-bit modulo bound assumed two-step reachability. With three steps
+       and branch metrics up to 31, candidates can differ by 124, so a
+       compare can pick the wrong survivor.
+     - serious
+     - Branch metrics are clipped at 15. Candidates then differ by at most
+       60 and path metrics spread by at most 45 (specification, "Path metrics
+       and the modulo bound").
+     - An assertion in every ACS unit on every compare, hit by every bench
+       run. The model's worst-case search and its measure of the clip's cost.
+   * - 4
+     - SV4 and SV5 side by side need 1,080 um with channels, but east of a
+       centred 900 um ACS array the band leaves 815 um, and stacked they
+       need 795 um of a 587 um band.
+     - serious
+     - The band is laid out by width: front end about 490 um, ACS array
+       about 900 um, SV4 and SV5 about 1,080 um, with the back-end logic
+       beside them.
+     - The floorplan script and the placed layout picture; the floorplan
+       check in CI holds macro positions, channels and orientations.
+   * - 5
+     - With butterfly groups as rows 72 um tall, each row carries 144 or more
+       broadcast nets against about 170 horizontal tracks, and nets run up to
+       1.3 mm.
+     - serious
+     - Groups are columns about 112 um wide, so the broadcasts run on met2
+       and met4, and the loop budget uses a 1.3 mm broadcast.
+     - Global route of the placed design: overflow and the congestion map of
+       the array in the run record.
+   * - 6
+     - After an even number of configuration writes the toggle is back at
+       its reset value, so a ring reset alone leaves the core on programmed
+       values while the ring reads defaults, and a core reset alone leaves
+       the core on defaults.
+     - serious
+     - The ring node flips the toggle once in its first cycle after reset,
+       and the core loads the held configuration once after its own reset.
+     - Bench runs ``reset_core`` and ``reset_ring``: each reset alone in
+       mid-traffic, after even and odd numbers of writes, with an access in
+       the first cycle after the reset ends.
+   * - 7
+     - A window of two steps (25 ns) is shorter than the time the ring needs
+       to take a result, so results are lost or torn, and four exceeding
+       windows that were not consecutive could be counted as consecutive.
+     - moderate
+     - The window is 2^(k+4) steps, 16 at least (200 ns), and each result is
+       held until the next.
+     - Bench run ``monitor``: the shortest window with an alternating exceed
+       pattern, every result read over the ring.
+   * - 8
+     - The SRAM holds read data only until about 1 ns after the next rising
+       edge, and timing has no arc for it. A capture register clocked 1.2 ns
+       after its macro captures X while timing shows ample hold slack.
+     - moderate
+     - Each macro's clock pins and its capture registers share one ungated
+       leaf.
+     - Our own script on the clock tree: no capture register is clocked
+       later than its macro.
+   * - 9
+     - A 2,530 by 1,580 um die leaves 1.01 mm2 free, so 0.5 mm2 of cells is
+       49%, not 44%.
+     - moderate
+     - The outline follows the free-area formula (about 2,570 by 1,605 um at
+       0.5 mm2), and the rows serve 0.45 mm2 of cells and up.
+     - The utilization figure of the floorplan check in CI, and the outline
+       at RTL freeze.
+   * - 10
+     - With 32 units each step takes two cycles, so 192 steps of survivor
+       memory are 384 cycles, over the 290-cycle limit.
+     - moderate
+     - A folded array would use pages of 32. The fold is not built.
+     - The latency figure of the workload run, if the fold is ever built.
+   * - 11
+     - Folding keeps every state and decision flop and adds holding flops and
+       muxes, so it saves about a tenth of the block, not a quarter.
+     - minor
+     - The fold is taken only on a first count above 57,000 (1.5 times
+       38,000); below that, 64 units stay and the planned size is corrected.
+     - The first synthesis count in the run records.
+   * - 12
+     - The ACS budget summed to 9.1 ns but claimed 1.5 ns of margin. With
+       Liberty figures and a 1.3 mm broadcast the loop takes 11.5 to 12 ns.
+     - minor
+     - The budget is 11.9 ns with about 0.7 ns of margin, and the RTL takes
+       the add out of the compare path where placed slack calls for it.
+     - Placed timing at the slow corner with scan, gates, OCV and
+       uncertainty, within 5% of the period.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 13
+     - Tracing back from state 0 decodes the end of a pass wrongly. When the
+       input stops, the pages after it hold only bubbles, so state 0 names
+       itself as the start state, while the encoder ended in any state. Sparse
+       input (one valid cycle in 16) gives pages of four steps, too few for
+       the survivors to merge.
+     - serious
+     - At each page end the traceback starts from the pointer of the
+       minimum-metric state, carried through the monitor's pipelined minimum
+       tree.
+     - Bench run ``gaps``: sparse input and a stopped pass decode exactly
+       (noise-free), compared with the transmitted bits.
+   * - 14
+     - A bubble in the first cycle of a page leaves the trace-forward
+       pointers on the old page, so the next traceback starts 64 cycles away
+       from its page boundary. A page of bubbles keeps old pointers where each
+       state should name itself.
+     - serious
+     - A page-start flag outside the gated array holds until the first valid
+       step, which loads the predecessor's number. A flag still set at page
+       end gives each state its own number.
+     - Bench run ``gaps``: a bubble at a page start and a page of bubbles,
+       noise-free, decoded exactly.
+   * - 15
+     - A ring reset alone clears the ring's status synchronizer, which then
+       sees the toggle at 1 as a new event and takes an old result. A core
+       reset alone with the toggle at 1 makes it fall, and the ring takes a
+       cleared result as a window that was never measured. Tests at one
+       toggle value pass.
+     - moderate
+     - Either reset restarts the ring's status receiver: the result and its
+       count are cleared, and no result is taken until the synchronized
+       toggle has settled.
+     - Bench run ``status_reset``: each reset alone at both toggle values.
+   * - 16
+     - The configuration toggle is 1, the core is in reset, and a ring write
+       flips the toggle to 0 just before the first core edge after release.
+       The synchronizer samples 0, its reset value, and never reports a
+       change, while a load on that edge can store a mix of old and new bits.
+     - moderate
+     - The one-time load comes four core cycles after release with the
+       synchronizer running from the first cycle, and any later toggle change
+       reloads. The held data paths are bounded below that wait.
+     - Bench run ``config_race``, and the held-data bound in the constraints.
