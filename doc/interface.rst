@@ -172,8 +172,10 @@ byte with one cycle of delay. A frame is three consecutive valid bytes:
      - 7:0
      - write data, or read data filled in by the addressed node
 
-A cycle with ``ring_in_valid`` low ends a frame, and an incomplete frame is
-forwarded unchanged and has no effect. Frames can follow each other with no
+A cycle with ``ring_in_valid`` low ends a frame, and an incomplete frame has
+no effect on any register. Its header still gets the acknowledge bit when the
+address is ours, because the header leaves before the node can see that the
+frame ends early. Frames can follow each other with no
 idle cycle. A frame for another node address is forwarded unchanged. For a
 frame with our address the node sets the acknowledge bit. For a read it
 replaces the data byte with the register's value, and for a write it stores
@@ -206,12 +208,12 @@ Registers
    * - 0x02
      - ``THRESHOLD0``
      - read/write
-     - 0x00
+     - 0x40
      - threshold bits 7:0
    * - 0x03
      - ``THRESHOLD1``
      - read/write
-     - 0x10
+     - 0x02
      - threshold bits 15:8
    * - 0x04
      - ``THRESHOLD2``
@@ -284,8 +286,10 @@ Requests that meet
      - decoding is not affected; the monitor restarts its window with the new
        values
    * - Ring reset during a core window
-     - the core keeps measuring with its values until the defaults arrive,
-       one ring cycle after the ring reset ends
+     - the core keeps measuring with its values until the defaults arrive.
+       A toggle at 1 falls with the reset, so the core loads the defaults a
+       few core cycles after the reset is asserted, and it loads them again
+       one ring cycle after the reset ends
    * - Frames for other nodes
      - forwarded unchanged, one cycle later
    * - A read of ``GROWTH0`` while a new result arrives

@@ -458,20 +458,44 @@ The survivor macros are ``u_traceback.u_survivor_i.u_macro`` (i = 0 to 5, bits
 Alignment monitor
 -----------------
 
-A demodulator that has picked the wrong 4D block boundary, or a carrier phase
-that sits between two 8PSK phases, gives symbols that fit no codeword well.
-The survivors then gain metric quickly, so the growth of the smallest path
-metric measures how well the input fits the code. With correct alignment and
-moderate noise the minimum grows by about one unit per step, and a block
-misaligned by one symbol or a phase offset of pi/8 makes it grow several
-times faster.
+A demodulator that has picked the wrong 4D block boundary gives symbols that
+fit no codeword well, so the survivors gain metric faster than the branch
+metric normalization takes away. The growth of the smallest path metric
+therefore measures how well the block alignment fits the code. The model
+measures these rates per valid step (monitor study of the reference model):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Growth per valid step
+   * - aligned, 6 to 16 dB Es/N0
+     - 0 to 0.4
+   * - misaligned by one 8PSK symbol, noise-free
+     - 1.5
+   * - misaligned by one 8PSK symbol, 12 dB
+     - 0.71
+   * - misaligned by one 8PSK symbol, 6 dB
+     - 0.28
+   * - carrier phase offset of pi/8
+     - 0 to 0.25
+   * - saturated random input
+     - 2.4
 
 The monitor shares the minimum tree of the traceback start state. It sums the
 growth over windows of 2^(k+4) valid steps (16 to 2^19) and compares each sum
 with the threshold. A window of 16 steps lasts at least 200 ns, longer than
 the 120 ns that the ring needs to take a result, so every result reaches the
-ring. The default window is 1,024 steps with a threshold of 4,096, four units
-per step.
+ring. A misaligned block is told apart from noise reliably only over long
+windows and above about 10 dB. The default window is 1,024 steps with a
+threshold of 576, about 0.56 units per step, between the aligned and the
+misaligned rates at 12 dB.
+
+Note that a carrier phase error cannot be seen in this growth. The code is
+transparent to rotations by multiples of pi/4, which the precoding removes.
+A point rotated by pi/8 lies halfway between a codeword and its rotation by
+pi/4, which is also a codeword, and the normalization removes the distance
+that both share, so the growth stays at the aligned rate.
 
 
 Clocks, resets and modes

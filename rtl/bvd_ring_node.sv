@@ -27,7 +27,7 @@ module bvd_ring_node (
   localparam logic [5:0]  NODE_ADDRESS      = 6'h15;
   localparam logic [7:0]  BLOCK_ID          = 8'hBD;
   localparam logic [3:0]  WINDOW_DEFAULT    = 4'h6;
-  localparam logic [23:0] THRESHOLD_DEFAULT = 24'h001000;
+  localparam logic [23:0] THRESHOLD_DEFAULT = 24'h000240;
   localparam logic [2:0]  SETTLE_CYCLES     = 3'd4;
 
   localparam logic [7:0] ADDR_ID         = 8'h00;
