@@ -1,0 +1,15 @@
+# Commands of the tools, for the Makefile and CI
+
+# Synthesis, layout and equivalence
+SYNTHESIS = gatesyn tools/synth.tcl
+LAYOUT = laypnr -exit
+EQUIVALENCE = tools/equiv.sh
+
+# RTL checks and simulation
+LINT = gatesyn lint --rules chip --portable --empty-blackboxes
+SIMULATOR = poppy sim
+SIMULATOR_NOTES = ^poppy:
+CELL_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIMULATOR_CELLS = -v $(CELL_VERILOG)/primitives.v -v $(CELL_VERILOG)/sky130_fd_sc_hd.v +define+FUNCTIONAL +define+UNIT_DELAY=\#1
+
+TOOL_VERSIONS = gatesyn --version && laypnr -version && poppy --version && eqcheck --version
