@@ -223,9 +223,6 @@ module bvd_traceback (
     tb_step <= reorder_read[3:0];
 
   // start_valid at offset 2 of the page after start_page
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n && start_valid)
-      assert (acs_slot == {start_page + 2'd1, 6'd2});
-  end
+  a_start_in_time : assert property (@(posedge clk) disable iff (!rst_n) start_valid |-> acs_slot == {start_page + 2'd1, 6'd2});
 
 endmodule

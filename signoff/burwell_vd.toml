@@ -1,24 +1,90 @@
-include = "signoff/burwell_vd.limits.toml"
+include = ["signoff/burwell_vd.limits.toml", "signoff/burwell_vd.power.toml"]
 name = "burwell_vd-$rev"
 design = "design.json"
 
 [vars]
 rev = "base"
+# The layout that a run judges; -D layout=place checks the placed database.
+layout = "final"
 
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/$layout.def"
+gds = "build/flow/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/burwell_vd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/burwell_vd.shift.sdc"]
+
+# Macros
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name = [
+    "u_traceback.u_survivor_*.u_macro/addr0*",
+    "u_traceback.u_survivor_*.u_macro/addr1*",
+    "u_traceback.u_survivor_*.u_macro/wmask0*",
+    "u_pt_delay.u_delay_*.u_macro/addr0*",
+    "u_pt_delay.u_delay_*.u_macro/addr1*",
+    "u_pt_delay.u_delay_*.u_macro/wmask0*",
+]
+reason = "The SRAM Liberty limits address and mask slew to 0.04 ns, below what any cell of the kit drives. The flow reads a copy without that limit, and the SDC holds these pins to 1.5 ns like every other pin."
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.config_toggle", "u_align_monitor.status_toggle"]
+reason = "Each toggle enters a two-flop bvd_sync in the other domain (u_ring_node.u_config_sync, u_ring_node.u_status_sync)."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.window", "u_ring_node.threshold"]
+reason = "The ring holds the configuration, and the core loads it through a clock gate that opens only after the configuration toggle has passed u_config_sync."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_align_monitor.window_growth", "u_align_monitor.status_flag"]
+reason = "The core holds each window result until the next window ends, and the ring takes it only after the status toggle has passed u_status_sync."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ring_node.u_core_reset_sync.*"]
+modes = ["func"]
+reason = "The raw core reset also restarts the ring's status receiver, through a reset synchronizer of its own on ring_clk."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "Each reset is released through a bvd_reset_sync on the clock of the domain that it clears."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "In scan, test_mode bypasses the reset synchronizers so that the tester controls every reset, and the tester holds the resets still while it shifts."
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
 
 # The erasure input waits for the first functional change.
 [[allow]]
 what = "unread_input"
 names = ["in_erase"]
 reason = "the base revision does not read the erasure mark; the first functional change adds it"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after the first global placement"

@@ -1,0 +1,192 @@
+# Burwell-VD build, from the model and RTL to the sign-off run
+
+BUILD ?= build/flow
+THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+export BUILD THREADS PDK_ROOT FLOW_HOME
+
+include tools/tools.mk
+
+TOP := burwell_vd
+CONFIG := signoff/burwell_vd.toml
+
+ifneq ($(wildcard design.json),)
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL := $(sort $(wildcard rtl/*.sv))
+endif
+
+.PHONY: all model cases lint bench synth floorplan place check equiv early \
+        floorplan-check cts route final views signoff power-sources ci ci-signoff \
+        tool-versions clean FORCE
+.DELETE_ON_ERROR:
+.PRECIOUS: $(BUILD)/%.inputs
+.SECONDEXPANSION:
+
+all: final
+
+# Stage inputs
+# A stage runs again when the content of its inputs changes. Its .inputs file
+# holds their hash and is rewritten only when that hash moves.
+define hash_inputs
+@mkdir -p $(@D)
+@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FORCE:
+
+# Model
+MODEL_SOURCES = $(wildcard model/*.py)
+CASE_FILES = $(shell find tests/cases -type f 2> /dev/null | sort)
+
+model: $(BUILD)/model.done
+$(BUILD)/model.inputs: $(MODEL_SOURCES) $(CASE_FILES) FORCE
+	$(call hash_inputs,model)
+$(BUILD)/model.done: $(BUILD)/model.inputs
+	$(PYTHON) -m model.check
+	@touch $@
+
+cases: $(BUILD)/cases.done
+$(BUILD)/cases.inputs: $(MODEL_SOURCES) FORCE
+	$(call hash_inputs,cases)
+$(BUILD)/cases.done: $(BUILD)/cases.inputs
+	$(PYTHON) -m model.cases --out tests/cases
+	@touch $@
+
+# RTL checks
+CELL_STUBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v
+MACRO_MODELS = $(wildcard tb/models/*.v)
+
+lint: $(BUILD)/lint.done
+$(BUILD)/lint.inputs: $(RTL) $(MACRO_MODELS) FORCE
+	$(call hash_inputs,lint)
+$(BUILD)/lint.done: $(BUILD)/lint.inputs
+	$(LINT) --top $(TOP) --ours $(CELL_STUBS) $(addprefix --ours ,$(MACRO_MODELS)) $(RTL)
+	@touch $@
+
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+
+# Every run of design.json, at the core clock period as sign-off runs them
+bench: $(BUILD)/bench.done
+$(BUILD)/bench.inputs: $(RTL) $$(BENCH_FILES) $(MACRO_MODELS) FORCE
+	$(call hash_inputs,bench)
+$(BUILD)/bench.done: $(BUILD)/bench.inputs
+	@mkdir -p $(BUILD)/bench
+	$(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $(BUILD)/bench/runs.txt
+	@test -s $(BUILD)/bench/runs.txt || { echo "bench: design.json lists no runs"; exit 1; }
+	@while read -r plusargs; do \
+		log=$(BUILD)/bench/$$(echo $$plusargs | tr -d '+' | tr -c 'a-z0-9_\n' '_').log; \
+		echo "bench $$plusargs"; \
+		$(SIMULATOR) --top $(BENCH_TOP) $(sort $(BENCH_FILES) $(MACRO_MODELS)) $(RTL) $(SIMULATOR_CELLS) \
+			$$plusargs +period_ns=12.5 > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+		grep -v '$(SIMULATOR_NOTES)' $$log | tail -n 1 | grep -qx 'BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
+		! grep -q 'BENCH FAIL' $$log || { tail -n 20 $$log; exit 1; }; \
+	done < $(BUILD)/bench/runs.txt
+	@touch $@
+
+# Run-time SRAM views
+# The SRAM Liberty sets a 0.04 ns slew limit on address and mask pins that no
+# cell meets. The flow reads copies without it, and the SDC holds those pins.
+SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
+
+$(BUILD)/lib/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	@test $$(grep -c 'max_transition *: *0\.04' $<) -eq 3 || { echo "$<: expected three 0.04 ns limits"; exit 1; }
+
+# Synthesis
+synth: $(BUILD)/synth.v
+$(BUILD)/synth.inputs: $(RTL) tools/synth.tcl flow/dont_use.tcl constraints/burwell_vd.func.sdc $(SRAM_LIBS) FORCE
+	$(call hash_inputs,$(RTL))
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	@test -n "$(RTL)" || { echo "synthesis: no RTL files"; exit 1; }
+	$(SYNTHESIS) $(RTL) > $(BUILD)/synth.log 2>&1 || { tail -n 30 $(BUILD)/synth.log; exit 1; }
+	$(PYTHON) flow/cell_count.py $@ | tee $(BUILD)/synth.count
+
+# Layout stages
+# Each stage reads the database of the one before and writes its own .odb and .def.
+LAYOUT_COMMON = flow/setup.tcl flow/config.tcl flow/dont_use.tcl constraints/burwell_vd.func.sdc $(SRAM_LIBS)
+floorplan_inputs = flow/floorplan.tcl $(wildcard flow/pdn.tcl flow/scan_insert.tcl) $(BUILD)/synth.v
+place_inputs = flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(BUILD)/floorplan.odb
+cts_inputs = flow/cts.tcl $(BUILD)/place.odb
+route_inputs = flow/route.tcl $(BUILD)/cts.odb
+final_inputs = flow/final.tcl $(BUILD)/route.odb
+
+floorplan place cts route final: %: $(BUILD)/%.odb
+
+$(BUILD)/%.inputs: $$($$*_inputs) $(LAYOUT_COMMON) FORCE
+	$(call hash_inputs,$* THREADS=$(THREADS))
+$(BUILD)/%.odb: $(BUILD)/%.inputs
+	$(LAYOUT) flow/$*.tcl > $(BUILD)/$*.log 2>&1 || { tail -n 30 $(BUILD)/$*.log; exit 1; }
+
+# Placement checks
+# The timer's warnings on constraints that match nothing fail the check too.
+check: $(BUILD)/check.done
+$(BUILD)/check.inputs: flow/check.tcl $(LAYOUT_COMMON) $(BUILD)/place.odb FORCE
+	$(call hash_inputs,check)
+$(BUILD)/check.done: $(BUILD)/check.inputs
+	$(LAYOUT) flow/check.tcl > $(BUILD)/check.log 2>&1 || { tail -n 30 $(BUILD)/check.log; exit 1; }
+	@! grep -E 'STA-(0349|0363|0473)' $(BUILD)/check.log || { echo "check: the constraints name objects that do not exist"; exit 1; }
+	@tail -n 1 $(BUILD)/check.log
+	@touch $@
+
+# Floorplan and scan targets of the placed design
+FLOORPLAN_CHECK = $(firstword $(wildcard scripts/check_floorplan.tcl scripts/check_floorplan.py))
+
+floorplan-check: $(BUILD)/place.odb
+	@test -n "$(FLOORPLAN_CHECK)" || { echo "floorplan-check: no scripts/check_floorplan script"; exit 1; }
+ifeq ($(suffix $(FLOORPLAN_CHECK)),.py)
+	$(PYTHON) $(FLOORPLAN_CHECK)
+else
+	$(LAYOUT) $(FLOORPLAN_CHECK)
+endif
+
+# Equivalence of the placed netlist with scan to the RTL
+equiv: $(BUILD)/equiv.done
+$(BUILD)/equiv.inputs: $(RTL) tools/equiv.sh flow/netlist.tcl $(BUILD)/place.odb FORCE
+	$(call hash_inputs,equiv)
+$(BUILD)/equiv.done: $(BUILD)/equiv.inputs
+	STAGE=place $(LAYOUT) flow/netlist.tcl > $(BUILD)/netlist.log 2>&1 || { tail -n 20 $(BUILD)/netlist.log; exit 1; }
+	$(EQUIVALENCE) $(BUILD)/place.v $(BUILD)/equiv $(RTL)
+	@touch $@
+
+# Sign-off
+# The supply feed points of sign-off follow the grid of the floorplan.
+power-sources: $(BUILD)/floorplan.odb
+	$(PYTHON) flow/power_sources.py $(BUILD)/floorplan.def signoff/burwell_vd.power.toml
+
+early: $(BUILD)/place.odb
+	signoff run $(CONFIG) --early $(BUILD)/place.def --out build/ci/early
+
+views: $(BUILD)/final.odb
+	$(LAYOUT) flow/views.tcl
+
+signoff: views
+	signoff run $(CONFIG) --out build/signoff
+
+clean:
+	rm -rf $(BUILD)
+
+# Continuous integration
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+CI_STEPS = ci-signoff model place check equiv early floorplan-check
+
+ci-signoff:
+	signoff run $(CONFIG) --only lock,design,bench --out build/ci/signoff
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

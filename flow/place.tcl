@@ -1,0 +1,232 @@
+# Placement of burwell_vd
+set previous floorplan
+source flow/setup.tcl
+source flow/config.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set reports $::env(BUILD)/reports/place
+file mkdir $reports
+set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
+
+# Global placement
+# conb_1 beside some cells breaks the kit's npc.2 rule, so it keeps a site
+# free on each side through every legalization.
+set_placement_padding -masters $place(tie_master) -left 1 -right 1
+
+# The units are wire-bound, so the first pass spreads them over the whole
+# height of their columns, at a target density of their own fill of the
+# columns plus a margin, and swells them where their routes crowd.
+set unit_area 0.0
+set column_area 0.0
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    set column_area [expr {$column_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+  }
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      set unit_area [expr {$unit_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+}
+set column_density [expr {min($place(density), $unit_area / $column_area + $place(column_density_margin))}]
+puts [format "ACS columns: %.1f%% filled by the units, first pass at a density of %.2f" \
+  [expr {100 * $unit_area / $column_area}] $column_density]
+global_placement -routability_driven -density $column_density
+
+# The placer keeps every other cell out of a region, so the columns would
+# shut out the monitor's tree, the decision registers and the buffers of the
+# broadcast nets, which belong among the units. The units therefore keep the
+# places of this first pass, the columns are taken away, and a second pass
+# places the rest of the logic around them.
+set columns {}
+set units {}
+set array_x0 [[$block getDieArea] xMax]
+set array_y0 [[$block getDieArea] yMax]
+set array_x1 0
+set array_y1 0
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend columns [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set array_x0 [expr {min($array_x0, [$box xMin])}]
+    set array_y0 [expr {min($array_y0, [$box yMin])}]
+    set array_x1 [expr {max($array_x1, [$box xMax])}]
+    set array_y1 [expr {max($array_y1, [$box yMax])}]
+  }
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      lappend units $inst
+      $inst setPlacementStatus FIRM
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# The array runs out of tracks before it runs out of sites, so a partial
+# blockage caps its cell density for the second pass. The other logic that
+# needs no place among the units then goes to the back end.
+set array_blockage [odb::dbBlockage_create $block $array_x0 $array_y0 $array_x1 $array_y1]
+$array_blockage setMaxDensity [expr {100 * ($unit_area / $column_area + $place(array_density_margin))}]
+global_placement -density $place(density)
+odb::dbBlockage_destroy $array_blockage
+foreach inst $units {
+  $inst setPlacementStatus PLACED
+}
+
+# Scan chains
+source flow/scan_stitch.tcl
+
+# Spare cells
+# Each group sits beside the registers that its functional change will
+# touch. Inputs are tied low, but a spare flop takes the clock of those
+# registers at its root, so that it is timed and joins the tree. Gates and
+# ties are dont_touch, flops are not, because the clock tree builder stops on
+# a dont_touch flop.
+proc registers_of {pattern} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend registers $inst
+    }
+  }
+  if {![llength $registers]} {
+    error "no registers match $pattern"
+  }
+  return $registers
+}
+
+proc centre_of {registers} {
+  set x 0
+  set y 0
+  foreach inst $registers {
+    set box [$inst getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]]
+}
+
+# A group starts as a block of 16 columns, 8 um apart, which the detailed
+# placer then legalizes.
+proc spare_location {x y index} {
+  set column [expr {$index % 16 - 8}]
+  set row [expr {$index / 16}]
+  return [list [expr {$x + $column * [ord::microns_to_dbu 8]}] [expr {$y + $row * [ord::microns_to_dbu 5.44]}]]
+}
+
+set tie_master [$db findMaster $place(tie_master)]
+set spare_cells 0
+foreach {group pattern cells} $place(spare_groups) {
+  set registers [registers_of $pattern]
+  lassign [centre_of $registers] centre_x centre_y
+  set clock_net [port_net [clock_source [[lindex $registers 0] findITerm CLK]]]
+  set tie ""
+  set index 0
+  foreach {master_name count} $cells {
+    set master [$db findMaster $master_name]
+    for {set i 0} {$i < $count} {incr i} {
+      if {$index % 8 == 0} {
+        set tie [odb::dbInst_create $block $tie_master $scan(spare_prefix)${group}_tie_[expr {$index / 8}]]
+        set tie_net [odb::dbNet_create $block $scan(spare_prefix)${group}_low_[expr {$index / 8}]]
+        [$tie findITerm LO] connect $tie_net
+        $tie setLocation {*}[spare_location $centre_x $centre_y $index]
+        $tie setPlacementStatus PLACED
+        set_dont_touch [get_cells [$tie getName]]
+      }
+      set inst [odb::dbInst_create $block $master $scan(spare_prefix)${group}_$index]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      if {[$master isSequential]} {
+        [$inst findITerm CLK] connect $clock_net
+      }
+      $inst setLocation {*}[spare_location $centre_x $centre_y $index]
+      $inst setPlacementStatus PLACED
+      if {![$master isSequential]} {
+        set_dont_touch [get_cells [$inst getName]]
+      }
+      incr index
+      incr spare_cells
+    }
+  }
+  set_dont_touch [get_nets $scan(spare_prefix)${group}_low_*]
+}
+global_connect
+puts "Spare cells: $spare_cells"
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Congestion
+foreach {layer adjustment} $place(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -allow_congestion -verbose
+estimate_parasitics -global_routing
+
+# Congestion map
+# Each gcell's capacity and usage by direction, with the macros and the ACS
+# columns, for the picture of the map.
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+lappend grid_x [[$block getDieArea] xMax]
+lappend grid_y [[$block getDieArea] yMax]
+set horizontal {}
+set vertical {}
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= 4} {
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      lappend horizontal $layer
+    } else {
+      lappend vertical $layer
+    }
+  }
+}
+set map [open $reports/congestion.tsv w]
+puts $map "# gcell x0 y0 x1 y1 horizontal_capacity horizontal_usage vertical_capacity vertical_usage (um, tracks)"
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    set box [$inst getBBox]
+    puts $map "macro [$inst getName] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
+  }
+}
+foreach column $columns {
+  lassign $column name x0 y0 x1 y1
+  puts $map "region $name [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]"
+}
+for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
+  for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
+    set line [list gcell [ord::dbu_to_microns [lindex $grid_x $i]] [ord::dbu_to_microns [lindex $grid_y $j]] \
+      [ord::dbu_to_microns [lindex $grid_x $i+1]] [ord::dbu_to_microns [lindex $grid_y $j+1]]]
+    foreach layers [list $horizontal $vertical] {
+      set capacity 0
+      set usage 0
+      foreach layer $layers {
+        set capacity [expr {$capacity + [$grid getCapacity $layer $i $j]}]
+        set usage [expr {$usage + [$grid getUsage $layer $i $j]}]
+      }
+      lappend line $capacity $usage
+    }
+    puts $map [join $line " "]
+  }
+}
+close $map
+
+# Reports
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} > $reports/setup.rpt
+report_failing_paths -format tsv -max_count 200 -file $reports/failing_paths.tsv
+write_db $::env(BUILD)/place.odb
+write_def $::env(BUILD)/place.def
