@@ -591,3 +591,89 @@ Their 0.04 ns slew limit on the address and mask pins is met by no cell. The
 flow works on a copy of their Liberty without that limit, the constraints set
 a maximum transition on those pins, and sign-off lists them as macro pins
 with a limit that no cell meets.
+
+
+Size
+----
+
+The specification plans about 38,000 instances and accepts a folded array of
+32 units only if the first synthesis overruns, which we take as a count above
+1.5 times the plan (57,000). The first synthesis of the complete RTL counted
+47,633 logic cells, buffers and ties aside (run record ``synth-1``), so the
+array keeps 64 units and one trellis step per cycle. The planned size is
+corrected to about 47,600 cells. The ACS array holds about half of them
+(23,800, about 370 per unit) and the branch metric unit about a third.
+
+Folding would not have paid anyway. A folded array keeps every state and
+decision flop and adds holding flops and input multiplexers, so it saves about
+a tenth of the block, and it would need pages of 32 slots to hold the latency
+limit, since two cycles per step would stretch 192 steps of survivor memory
+to 384 cycles.
+
+
+Floorplan
+---------
+
+Data flows from west to east. Eight macros sit in two rows along the north
+and south edges, with the survivor macros above and below the ACS array and
+the parallel-transition macros at the ends. SV4 and SV5 sit side by side in
+the east part of the middle band.
+
+.. code-block:: text
+
+   north   [PT0] [SV0] [SV1] [PT1]        clk, rst_n and ring pins in the middle gap
+   band    in -> symbol and branch metric -> ACS array -> [SV4] [SV5] -> out
+   south   [PT2] [SV2] [SV3] [PT3]        test pins in the middle gap
+
+The width follows from the macro rows: two 683 um and two 480 um macros with
+three 40 um channels and the edge channels need about 2,530 um. The band
+between the rows is about 600 um high. From the west, the front end takes
+about 490 um, the ACS array about 900 um, and SV4 and SV5 with their channels
+about 1,080 um. SV4 and SV5 cannot stack in a 600 um band (795 um), and
+beside a centred array they would not fit, so the band is laid out by width.
+
+The outline is a rectangle of 1.6:1 whose free area (core area less the
+macros and their 40 um halos) holds the cells at 44%. The cell area is the
+synthesized area times 1.15, because placement and its repairs added 12% and
+the tree and hold repair are allowed 3% more. Every macro has its write port
+facing the band, so the north row is placed N and the south row FS, and no
+row narrower than 14 um is left beside a macro, where it would get no taps.
+Soft placement blockages fill the channel mouths, because logic placed there
+blocks the wires that must enter the channels.
+
+The ACS units are placed by butterfly group, one column per group, from the
+end of the front end to the halo of SV4 (about 125 um per column). Each
+column carries about 144 broadcast nets (metric, pointer and branch-metric
+bits) on the vertical layers, against about 238 usable tracks, so the array
+is sized for its loop wiring rather than for its cells. The columns run in
+the group order 0, 3, 4, 5, 6, 7, 1, 2, which puts each group beside the
+groups that feed it (1,024 column pitches of predecessor links in all,
+against 1,344 in numerical order).
+
+Pins are on met3 on the west edge (demodulator) and the east edge (framer),
+and on met2 in the north gap (clocks, resets and ring) and the south gap
+(test). Spare-cell groups sit beside the branch-metric output registers
+(AND gates and flops for the erasure change), the monitor and the ring node
+(flops and gates for the sticky status bit).
+
+
+Clock tree and power
+--------------------
+
+The ``clk`` pin enters in the middle of the north edge. A buffered trunk runs
+down the central gap to the band, and an H-tree along the band, centred on
+the ACS array, feeds the leaf clusters and drops into the channels to reach
+both clock pins of each macro. Insertion delay must stay within 3.5 ns at
+every flop and macro pin at the slow corner, which we split as 0.8 ns of
+trunk, 1.2 ns of H-tree, 0.5 ns of clock gate and 0.7 ns of leaf. Each macro
+and the registers that capture its read data share one ungated leaf.
+``ring_clk`` has its own small tree at the ring node.
+
+Met1 rails, met4 vertical straps in the logic areas (1.6 um wide, 54.3 um
+pitch) and met5 horizontal straps over the whole die, macros included
+(3.2 um wide, 27.2 um pitch), form the grid. The met5 straps end at the west
+and east edges, where the chip grid joins them, and sign-off feeds the
+supply only there. Each macro's met4 supply pins connect to the met5 straps
+above it. Fed from both ends, the met5 straps of one net have about 0.39 ohm
+from the ends to the middle in parallel, so 85 mA (ten macros at 8 mW and
+about 70 mW of logic) drops about 4 mV, far within the 3% limit of 54 mV.
