@@ -20,6 +20,7 @@ endif
 
 .PHONY: all model cases lint bench synth floorplan place check equiv early \
         floorplan-check cts route final views signoff power-sources ci ci-signoff \
+        own-checks scan-shift four-state clock-tree-check stage-floorplan-check \
         tool-versions clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%.inputs
@@ -167,7 +168,100 @@ views: $(BUILD)/final.odb
 	$(LAYOUT) flow/views.tcl
 
 signoff: views
-	signoff run $(CONFIG) --out build/signoff
+	signoff run $(CONFIG) --out build/signoff; status=$$?; \
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final || status=1; \
+	exit $$status
+
+# Own checks of a layout
+# They judge the latest layout database as it stands (CHECK_STAGE names
+# another) and build none of it: their stamps hash the database, which is no
+# prerequisite, so that a check never starts a layout stage.
+CHECKS = build/checks
+CHECK_STAGE ?= $(firstword $(foreach stage,final route cts place,$(if $(wildcard $(BUILD)/$(stage).odb),$(stage))))
+STAGE_CHECKS = $(CHECKS)/$(CHECK_STAGE)
+LAYOUT_DATABASE = $(BUILD)/$(CHECK_STAGE).odb
+OWN_CHECKS = scan-shift four-state clock-tree-check stage-floorplan-check
+
+define hash_with_database
+@mkdir -p $(@D)
+@test -f $(LAYOUT_DATABASE) || { echo "own checks: no layout database $(LAYOUT_DATABASE)"; exit 1; }
+@{ echo '$(1)'; sha256sum $(filter-out FORCE,$^) $(LAYOUT_DATABASE); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check ($(CHECK_STAGE))"; \
+		if $(MAKE) --no-print-directory $$check CHECK_STAGE=$(CHECK_STAGE); then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$check failed"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The netlist is written beside a link to the database, so that the one in
+# $(BUILD) stays as the flow wrote it.
+$(STAGE_CHECKS)/netlist.inputs: flow/netlist.tcl FORCE
+	$(call hash_with_database,netlist)
+$(STAGE_CHECKS)/netlist.v: $(STAGE_CHECKS)/netlist.inputs
+	ln -sfn $(abspath $(LAYOUT_DATABASE)) $(STAGE_CHECKS)/$(CHECK_STAGE).odb
+	BUILD=$(STAGE_CHECKS) STAGE=$(CHECK_STAGE) $(LAYOUT) flow/netlist.tcl > $(STAGE_CHECKS)/netlist.log 2>&1 || { tail -n 20 $(STAGE_CHECKS)/netlist.log; exit 1; }
+	mv -f $(STAGE_CHECKS)/$(CHECK_STAGE).v $@
+
+# Scan shift through every chain, at the lengths traced in the netlist
+scan-shift: $(STAGE_CHECKS)/scan_shift.done
+$(STAGE_CHECKS)/scan_shift.inputs: tb/scan_shift_tb.sv scripts/scan_chains.py $(MACRO_MODELS) $(STAGE_CHECKS)/netlist.v FORCE
+	$(call hash_inputs,scan_shift)
+$(STAGE_CHECKS)/scan_shift.done: $(STAGE_CHECKS)/scan_shift.inputs
+	@rm -f $(STAGE_CHECKS)/chains.args; status=0; \
+	$(PYTHON) scripts/scan_chains.py $(STAGE_CHECKS)/netlist.v --plusargs $(STAGE_CHECKS)/chains.args || status=1; \
+	$(SIMULATOR) $(SIMULATOR_THREADS) --top scan_shift_tb tb/scan_shift_tb.sv $(STAGE_CHECKS)/netlist.v $(MACRO_MODELS) \
+		$(SIMULATOR_CELLS) $$(cat $(STAGE_CHECKS)/chains.args) > $(STAGE_CHECKS)/scan_shift.log 2>&1 || status=1; \
+	grep '^scan shift:' $(STAGE_CHECKS)/scan_shift.log; \
+	grep -v '$(SIMULATOR_NOTES)' $(STAGE_CHECKS)/scan_shift.log | tail -n 1 | grep -qx 'SCAN SHIFT PASS' || status=1; \
+	grep -q '^SCAN SHIFT ' $(STAGE_CHECKS)/scan_shift.log || tail -n 10 $(STAGE_CHECKS)/scan_shift.log; \
+	if [ $$status -ne 0 ]; then echo "scan shift: FAIL on $(CHECK_STAGE)"; exit 1; fi; \
+	echo "scan shift: PASS on $(CHECK_STAGE)"
+	@touch $@
+
+# Four-state run from an unknown start
+four-state: $(STAGE_CHECKS)/four_state.done
+$(STAGE_CHECKS)/four_state.inputs: tb/four_state_tb.sv $(MACRO_MODELS) $(STAGE_CHECKS)/netlist.v FORCE
+	$(call hash_inputs,four_state)
+$(STAGE_CHECKS)/four_state.done: $(STAGE_CHECKS)/four_state.inputs
+	@status=0; \
+	$(SIMULATOR) $(SIMULATOR_THREADS) --top four_state_tb tb/four_state_tb.sv $(STAGE_CHECKS)/netlist.v $(MACRO_MODELS) \
+		$(SIMULATOR_CELLS) > $(STAGE_CHECKS)/four_state.log 2>&1 || status=1; \
+	grep '^four state:' $(STAGE_CHECKS)/four_state.log; \
+	grep -v '$(SIMULATOR_NOTES)' $(STAGE_CHECKS)/four_state.log | tail -n 1 | grep -qx 'FOUR STATE PASS' || status=1; \
+	grep -q '^FOUR STATE ' $(STAGE_CHECKS)/four_state.log || tail -n 10 $(STAGE_CHECKS)/four_state.log; \
+	if [ $$status -ne 0 ]; then echo "four state: FAIL on $(CHECK_STAGE)"; exit 1; fi; \
+	echo "four state: PASS on $(CHECK_STAGE)"
+	@touch $@
+
+# Insertion delay and macro leaves
+clock-tree-check: $(STAGE_CHECKS)/clock_tree.done
+$(STAGE_CHECKS)/clock_tree.inputs: scripts/check_clock_tree.tcl $(LAYOUT_COMMON) FORCE
+	$(call hash_with_database,clock_tree $(CLOCK_INSERTION_LIMIT))
+$(STAGE_CHECKS)/clock_tree.done: $(STAGE_CHECKS)/clock_tree.inputs
+	@CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/check_clock_tree.tcl > $(STAGE_CHECKS)/clock_tree.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) |^clock tree check: ' $(STAGE_CHECKS)/clock_tree.log; \
+	tail -n 1 $(STAGE_CHECKS)/clock_tree.log | grep -qE '^clock tree check: [0-9]+ passed, 0 failed$$' || status=1; \
+	tail -n 1 $(STAGE_CHECKS)/clock_tree.log | grep -q '^clock tree check: ' || tail -n 5 $(STAGE_CHECKS)/clock_tree.log; \
+	if [ $$status -ne 0 ]; then echo "clock tree: FAIL on $(CHECK_STAGE)"; exit 1; fi
+	@touch $@
+
+# Floorplan and scan targets of the same database
+stage-floorplan-check: $(STAGE_CHECKS)/floorplan.done
+$(STAGE_CHECKS)/floorplan.inputs: scripts/check_floorplan.tcl flow/config.tcl FORCE
+	$(call hash_with_database,floorplan)
+$(STAGE_CHECKS)/floorplan.done: $(STAGE_CHECKS)/floorplan.inputs
+	@CHECK_DATABASE=$(LAYOUT_DATABASE) $(LAYOUT) scripts/check_floorplan.tcl > $(STAGE_CHECKS)/floorplan.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) |^floorplan check: ' $(STAGE_CHECKS)/floorplan.log; \
+	tail -n 1 $(STAGE_CHECKS)/floorplan.log | grep -qE '^floorplan check: [0-9]+ passed, 0 failed$$' || status=1; \
+	tail -n 1 $(STAGE_CHECKS)/floorplan.log | grep -q '^floorplan check: ' || tail -n 5 $(STAGE_CHECKS)/floorplan.log; \
+	if [ $$status -ne 0 ]; then echo "floorplan check: FAIL on $(CHECK_STAGE)"; exit 1; fi
+	@touch $@
 
 clean:
 	rm -rf $(BUILD)
@@ -179,7 +273,7 @@ tool-versions:
 CI_STEPS = ci-signoff model place check equiv early floorplan-check
 
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench --out build/ci/signoff
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/ci/signoff
 
 ci:
 	@passed=0; failed=0; \
