@@ -12,4 +12,7 @@ SIMULATOR_NOTES = ^poppy:
 CELL_VERILOG = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIMULATOR_CELLS = -v $(CELL_VERILOG)/primitives.v -v $(CELL_VERILOG)/sky130_fd_sc_hd.v +define+FUNCTIONAL +define+UNIT_DELAY=\#1
 
+# Runs of the layout netlists
+SIMULATOR_THREADS = --threads $(THREADS)
+
 TOOL_VERSIONS = gatesyn --version && laypnr -version && poppy --version && eqcheck --version
