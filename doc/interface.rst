@@ -176,8 +176,9 @@ A cycle with ``ring_in_valid`` low ends a frame, and an incomplete frame has
 no effect on any register. Its header still gets the acknowledge bit when the
 address is ours, because the header leaves before the node can see that the
 frame ends early. Frames can follow each other with no
-idle cycle. A frame for another node address is forwarded unchanged. For a
-frame with our address the node sets the acknowledge bit. For a read it
+idle cycle. A frame for another node address is forwarded unchanged. A frame with our
+address is served whatever its acknowledge bit says, and the node sets that
+bit. For a read it
 replaces the data byte with the register's value, and for a write it stores
 the data byte and forwards it unchanged. A read of an unused address returns
 0, and a write to it or to a read-only register has no effect, but is still
