@@ -1,7 +1,7 @@
 # Burwell-VD build, from the model and RTL to the sign-off run
 
 BUILD ?= build/flow
-THREADS ?= 4
+THREADS ?= 8
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
@@ -19,7 +19,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 endif
 
 .PHONY: all model cases lint bench synth floorplan place check equiv early \
-        floorplan-check cts route final views signoff power-sources ci ci-signoff \
+        floorplan-check cts route eco final views signoff power-sources ci ci-signoff \
         own-checks scan-shift four-state clock-tree-check stage-floorplan-check \
         tool-versions clean FORCE
 .DELETE_ON_ERROR:
@@ -100,6 +100,17 @@ $(BUILD)/lib/%.lib: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/%.lib
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 	@test $$(grep -c 'max_transition *: *0\.04' $<) -eq 3 || { echo "$<: expected three 0.04 ns limits"; exit 1; }
 
+# Run-time SRAM LEF
+# The SRAM LEFs state no antenna gate area, so the router would take their
+# inputs for no load at all. The flow and sign-off read copies that give
+# every input pin a gate area.
+SRAM_LEFS = $(foreach sram,$(SRAMS),$(BUILD)/lef/$(sram).lef)
+
+$(BUILD)/lef/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+	@test $$(grep -c 'ANTENNAGATEAREA' $@) -eq $$(grep -c 'DIRECTION INPUT' $<) || { echo "$@: not every input has a gate area"; exit 1; }
+
 # Synthesis
 synth: $(BUILD)/synth.v
 $(BUILD)/synth.inputs: $(RTL) tools/synth.tcl flow/dont_use.tcl constraints/burwell_vd.func.sdc $(SRAM_LIBS) FORCE
@@ -114,11 +125,13 @@ $(BUILD)/synth.v: $(BUILD)/synth.inputs
 LAYOUT_COMMON = flow/setup.tcl flow/config.tcl flow/dont_use.tcl constraints/burwell_vd.func.sdc $(SRAM_LIBS)
 floorplan_inputs = flow/floorplan.tcl $(wildcard flow/pdn.tcl flow/scan_insert.tcl) $(BUILD)/synth.v
 place_inputs = flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(BUILD)/floorplan.odb
-cts_inputs = flow/cts.tcl $(BUILD)/place.odb
-route_inputs = flow/route.tcl $(BUILD)/cts.odb
-final_inputs = flow/final.tcl $(BUILD)/route.odb
+cts_inputs = flow/cts.tcl flow/macro_leaves.tcl $(BUILD)/place.odb
+route_inputs = flow/route.tcl $(BUILD)/cts.odb $(SRAM_LEFS)
+eco_inputs = flow/eco.tcl $(BUILD)/route.odb
+final_inputs = flow/final.tcl flow/macro_leaves.tcl $(BUILD)/eco.odb
 
-floorplan place cts route final: %: $(BUILD)/%.odb
+floorplan place cts route eco final: %: $(BUILD)/%.odb
+final: $(BUILD)/final.gds
 
 $(BUILD)/%.inputs: $$($$*_inputs) $(LAYOUT_COMMON) FORCE
 	$(call hash_inputs,$* THREADS=$(THREADS))
@@ -164,8 +177,31 @@ power-sources: $(BUILD)/floorplan.odb
 early: $(BUILD)/place.odb
 	signoff run $(CONFIG) --early $(BUILD)/place.def --out build/ci/early
 
-views: $(BUILD)/final.odb
-	$(LAYOUT) flow/views.tcl
+# GDS
+# The final DEF is streamed with the kit's cells and the SRAM macros under
+# the design's own top cell.
+PLATFORM = $(FLOW_HOME)/platforms/sky130hd
+CELL_LEFS = $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py $(SRAM_LEFS)
+	$(PYTHON) flow/stream_gds.py --def $(BUILD)/final.def --tech $(PLATFORM)/sky130hd.lyt \
+		$(addprefix --lef ,$(abspath $(CELL_LEFS) $(SRAM_LEFS))) $(addprefix --gds ,$(SRAM_GDS) $(CELL_GDS)) \
+		--top $(TOP) --out $@ > $(BUILD)/gds.log 2>&1 || { tail -n 20 $(BUILD)/gds.log; exit 1; }
+	@tail -n 1 $(BUILD)/gds.log
+
+# Hand-off views
+# Liberty and SPEF for each corner, each corner in a session of its own, and
+# the netlist, LEF abstract and constraints with the typical one.
+VIEW_CORNERS = slow typical fast
+VIEWS = $(BUILD)/views
+
+views: $(BUILD)/final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl constraints/burwell_vd.func.sdc
+	@mkdir -p $(@D)
+	CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -n 20 $(VIEWS)/$*.log; exit 1; }
 
 signoff: views
 	signoff run $(CONFIG) --out build/signoff; status=$$?; \
@@ -270,10 +306,10 @@ clean:
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-CI_STEPS = ci-signoff model place check equiv early floorplan-check
+CI_STEPS = ci-signoff model place check equiv early floorplan-check scan-shift four-state
 
 ci-signoff:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/ci/signoff
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff
 
 ci:
 	@passed=0; failed=0; \

@@ -98,10 +98,11 @@ First review
        edge, and timing has no arc for it. A capture register clocked 1.2 ns
        after its macro captures X while timing shows ample hold slack.
      - moderate
-     - Each macro's clock pins and its capture registers share one ungated
-       leaf.
+     - Each macro's clock pins and its capture registers hang below one
+       ungated branch buffer, the clock pins one delay cell lower, since a
+       single leaf breaks the clock slew limit.
      - Our own script on the clock tree: no capture register is clocked
-       later than its macro.
+       later than its macro (margin at least 0.07 ns at both corners).
    * - 9
      - A 2,530 by 1,580 um die leaves 1.01 mm2 free, so 0.5 mm2 of cells is
        49%, not 44%.

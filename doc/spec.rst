@@ -634,10 +634,15 @@ beside a centred array they would not fit, so the band is laid out by width.
 
 The outline is a rectangle of 1.6:1 whose free area (core area less the
 macros and their 40 um halos) holds the cells at 44%. The cell area is the
-synthesized area times 1.15, because placement and its repairs added 12% and
-the tree and hold repair are allowed 3% more. Every macro has its write port
-facing the band, so the north row is placed N and the south row FS, and no
-row narrower than 14 um is left beside a macro, where it would get no taps.
+synthesized area times 1.33, the growth that placement, the clock tree and
+the repairs were measured to add (run record ``route-2``). The survivor
+macros face the band with their write port (N in the north row, FS in the
+south row), because their write data come from the ACS array in the band.
+The parallel-transition macros face it with their read port (FS in the north
+row, N in the south row). Their read data pins may carry only 27.56 fF, so
+the registers that capture them must stand within about 100 um, and a
+2 kbyte macro leaves no row between its outer edge and the core edge. No row
+narrower than 14 um is left beside a macro, where it would get no taps.
 Soft placement blockages fill the channel mouths, because logic placed there
 blocks the wires that must enter the channels.
 
@@ -665,9 +670,21 @@ down the central gap to the band, and an H-tree along the band, centred on
 the ACS array, feeds the leaf clusters and drops into the channels to reach
 both clock pins of each macro. Insertion delay must stay within 3.5 ns at
 every flop and macro pin at the slow corner, which we split as 0.8 ns of
-trunk, 1.2 ns of H-tree, 0.5 ns of clock gate and 0.7 ns of leaf. Each macro
-and the registers that capture its read data share one ungated leaf.
+trunk, 1.2 ns of H-tree, 0.5 ns of clock gate and 0.7 ns of leaf.
+
+Each macro and the registers that capture its read data hang below one
+ungated branch buffer, and the macro's clock pins are reached through a delay
+cell, so that no capture register is clocked later than its macro. One leaf
+for both clock pins and the 32 registers would span about a millimetre and
+give 450 ps of clock slew at the typical corner against the 150 ps limit.
+The clock gates are copied so that each drives one branch of at most four
+leaves, because an ``sdlclkp`` cell with 0.48 pF behind it gives a 2 ns slew.
 ``ring_clk`` has its own small tree at the ring node.
+
+The built tree meets the slew and skew limits but not the insertion limit:
+a clock buffer stage takes 0.35 to 0.8 ns at the slow corner, and the six or
+seven stages from the pin to a leaf come to 3.7 to 4.0 ns at the farthest
+registers (run records ``cts-2`` and ``route-2``).
 
 Met1 rails, met4 vertical straps in the logic areas (1.6 um wide, 54.3 um
 pitch) and met5 horizontal straps over the whole die, macros included

@@ -6,10 +6,11 @@ set floorplan(aspect) 1.6
 set floorplan(site) unithd
 set floorplan(core_margin) 5.0
 
-# The outline is sized for the area that the tree and the repairs add on top
-# of the scan netlist: placement and its repairs added 12%, and the tree and
-# hold repair are allowed 3% more. Measure it again at each netlist freeze.
-set floorplan(area_growth) 1.15
+# The outline is sized for the area that placement, the clock tree and the
+# repairs add on top of the scan netlist. Routed layouts at growths of 1.15,
+# 1.26, 1.30 and 1.38 came out at 47.9%, 45.9%, 45.5% and 41.5% of the free
+# area, so 1.33 aims at 44%. Measure it again at each netlist freeze.
+set floorplan(area_growth) 1.33
 
 # Macros
 set floorplan(survivor_master) sky130_sram_1kbyte_1rw1r_32x256_8
@@ -19,6 +20,13 @@ set floorplan(delay_pattern) {u_pt_delay.u_delay_*.u_macro}
 set floorplan(north_row) {delay 0 survivor 0 survivor 1 delay 1}
 set floorplan(south_row) {delay 2 survivor 2 survivor 3 delay 3}
 set floorplan(band_macros) {survivor 4 survivor 5}
+
+# The parallel-transition macros reach within one channel of the core edge,
+# which leaves no row outside them for the registers that must capture their
+# read data within the read port's 27.56 fF. Their read port therefore faces
+# the band (FS in the north row, N in the south row), and their write port,
+# driven by buffers that can be sized, faces the outer channel.
+set floorplan(read_port_inward) {sky130_sram_2kbyte_1rw1r_32x512_8}
 set floorplan(channel) 40.0
 set floorplan(mouth_depth) 40.0
 set floorplan(min_row_length) 14.0
@@ -96,3 +104,49 @@ set place(spare_groups) {
   monitor {u_align_monitor.*} {sky130_fd_sc_hd__sdfrtp_1 4 sky130_fd_sc_hd__nand2_2 4 sky130_fd_sc_hd__nor2_2 4 sky130_fd_sc_hd__xor2_2 2 sky130_fd_sc_hd__mux2_2 2 sky130_fd_sc_hd__inv_2 4}
   ring_node {u_ring_node.*} {sky130_fd_sc_hd__sdfrtp_1 6 sky130_fd_sc_hd__nand2_2 6 sky130_fd_sc_hd__nor2_2 6 sky130_fd_sc_hd__xor2_2 4 sky130_fd_sc_hd__and2_2 4 sky130_fd_sc_hd__mux2_2 4 sky130_fd_sc_hd__inv_2 6}
 }
+
+# Clock tree
+# The H-tree and the levels below it are built from the largest clock
+# buffer. At the slow corner a stage takes 0.3 to 0.9 ns by its load, so the
+# levels keep their fanout low: leaves of up to 16 registers within 100 um
+# (half perimeter), branches (an ungated buffer, a clock gate or a macro
+# branch) of up to 4 leaves within 150 um, and levels of fanout 5 up to the
+# tap. Clock gates are sized up and copied so that each drives one branch.
+# The leaves of a macro's capture registers take 12 registers within
+# 200 um, since those registers lie in a row along the macro.
+set cts(port_buffer) sky130_fd_sc_hd__buf_4
+set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
+set cts(level_buffer) sky130_fd_sc_hd__clkbuf_16
+set cts(macro_delay) sky130_fd_sc_hd__clkdlybuf4s25_2
+set cts(gate_masters) {sky130_fd_sc_hd__sdlclkp_2}
+set cts(gate_master) sky130_fd_sc_hd__sdlclkp_4
+set cts(htree_arm) 650.0
+set cts(fanout) 5
+set cts(branch_fanout) 4
+set cts(branch_span) 150.0
+set cts(leaf_size) 16
+set cts(leaf_span) 100.0
+set cts(macro_leaf_size) 12
+set cts(macro_leaf_span) 200.0
+
+# Clock delay cells for the tap balance, with their delay at the slow corner
+set cts(balance_cells) {sky130_fd_sc_hd__clkbuf_2 0.27 sky130_fd_sc_hd__clkdlybuf4s18_2 0.41 sky130_fd_sc_hd__clkdlybuf4s25_2 0.56 sky130_fd_sc_hd__clkdlybuf4s50_2 0.89}
+set cts(balance_tolerance) 0.15
+set cts(port_tolerance) 0.25
+set cts(setup_margin) 0.15
+set cts(hold_margin) 0.05
+
+# Routing
+# The adjustments of placement, so that the global route sees the same
+# capacity that the placer planned for.
+set route(layer_adjustments) $place(layer_adjustments)
+set route(setup_margin) 0.10
+set route(hold_margin) 0.05
+set route(diode_master) sky130_fd_sc_hd__diode_2
+set route(antenna_margin) 30
+set route(end_iteration) 64
+
+# Fill and extraction
+set final(fill_masters) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set final(rc_max) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set final(rc_min) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre

@@ -65,12 +65,14 @@ foreach inst [$block getInsts] {
 # Macro layout
 # The same rule places the macros and sizes the outline. Each row has a
 # channel at both core edges and between neighbours, and its band-facing
-# edges line up. Port 0 (the write side, pins on the south edge in N) faces
-# the band in both rows, so the north row is N and the south row FS, and
-# port 1 faces the outer channel. SV4 and SV5 sit side by side at the east
+# edges line up. The survivor macros turn port 0 (the write side, pins on
+# the south edge in N) to the band, N in the north row and FS in the south,
+# and the parallel-transition macros turn port 1 (the read side) to it.
+# SV4 and SV5 sit side by side at the east
 # end of the band, centred in it. Each channel gets 1 um more than the
 # target, for the snapping of macros to the tracks.
 set halo $floorplan(halo)
+set read_port_inward $floorplan(read_port_inward)
 set channel [expr {$floorplan(channel) + 1.0}]
 set row_width 0.0
 set row_height_macros 0.0
@@ -81,7 +83,7 @@ foreach inst [lindex $row_macros 0] {
 }
 
 proc macro_layout {core_width core_height} {
-  global row_macros band_macros row_width row_height_macros channel
+  global row_macros band_macros row_width row_height_macros channel read_port_inward
   set gap [expr {($core_width - $row_width) / 5.0}]
   set band_y0 [expr {$channel + $row_height_macros}]
   set band_y1 [expr {$core_height - $channel - $row_height_macros}]
@@ -90,10 +92,11 @@ proc macro_layout {core_width core_height} {
     set x $gap
     foreach inst $insts {
       lassign [macro_size $inst] w h
+      set read_inward [expr {[lsearch -exact $read_port_inward [[$inst getMaster] getName]] >= 0}]
       if {$side eq "north"} {
-        lappend layout $inst $x $band_y1 R0
+        lappend layout $inst $x $band_y1 [expr {$read_inward ? "MX" : "R0"}]
       } else {
-        lappend layout $inst $x [expr {$band_y0 - $h}] MX
+        lappend layout $inst $x [expr {$band_y0 - $h}] [expr {$read_inward ? "R0" : "MX"}]
       }
       set x [expr {$x + $w + $gap}]
     }

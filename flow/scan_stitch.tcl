@@ -48,9 +48,12 @@ proc is_scan_flop {inst} {
 # First stages of synchronizers
 # A chain must not end on one. The scan output would then read that stage
 # in functional mode too, and a first stage may feed only the second.
+# The patterns are matched against the plain name, since the database keeps
+# the escapes of the bus brackets (stage\[0\]) and a pattern read as a list
+# has lost its own.
 proc is_synchronizer_first_stage {inst} {
   global scan
-  set name [$inst getName]
+  set name [string map {\\ {}} [$inst getName]]
   foreach pattern $scan(synchronizer_first_stages) {
     if {[string match $pattern $name]} {
       return 1

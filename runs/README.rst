@@ -40,3 +40,35 @@ typical-only SRAM views, so it is an estimate.
      - 194 tracks
      - n/a
      - 47,830 cells synthesized
+   * - `cts-1 <cts-1.rst>`_
+     - clock tree (the tree builder's leaves)
+     - 0.00 (placement estimate)
+     - 0
+     - +0.06
+     - n/a
+     - n/a
+     - insertion up to 7.06 ns
+   * - `cts-2 <cts-2.rst>`_
+     - GDS, nineteen trees
+     - +0.52 to +0.27 (extracted)
+     - 0
+     - +0.05 to +0.11
+     - n/a
+     - 0
+     - insertion up to 3.59 ns (estimate), 3.71 ns (extracted)
+   * - `route-1 <route-1.rst>`_
+     - GDS
+     - +0.28 (extracted)
+     - 0
+     - +0.11 (extracted)
+     - 321 tracks, all with free tracks
+     - 0
+     - 66,511 cells with the macros, 2.892 mm2, 68% of the core
+   * - `signoff-1 <signoff-1.rst>`_
+     - sign-off of the GDS, FAIL (electrical, record)
+     - +0.46 (sign-off)
+     - 0
+     - +0.10 (sign-off)
+     - n/a
+     - 0 (KLayout deck), LVS clean
+     - 0.589 mm2 of cells, 4.29 mm2 die

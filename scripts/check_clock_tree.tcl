@@ -187,9 +187,12 @@ result [expr {$measured > 0 && [llength $over] == 0}] clock/insertion \
 # Macro leaves
 # The read data of a macro is held only about 1 ns past the next rising
 # edge, with no timing arc for it, so each capture register must hang on the
-# macro's own ungated leaf and its rising edge must come no later than that
-# of clk1. The capture registers are found from dout1 through buffers and
-# inverters, past the router's antenna diodes.
+# macro's own ungated branch and its rising edge must come no later than
+# that of clk1. One leaf for a macro and its 32 registers spans about a
+# millimetre and breaks the clock slew limit, so the registers and the clock
+# pins may sit on separate leaves below one ungated branch buffer, at most
+# three repeaters up. The capture registers are found from dout1 through
+# buffers and inverters, past the router's antenna diodes.
 proc is_repeater {inst} {
   return [regexp {^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|inv|clkinv|clkinvlp|bufinv)_} [[$inst getMaster] getName]]
 }
@@ -234,6 +237,27 @@ proc capture_registers {macro} {
   return [list [dict values $registers] $others]
 }
 
+# Clock nets above a pin, through repeaters only, nearest first
+proc nets_above {net} {
+  set nets {}
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    lappend nets $net
+    if {[llength [$net getBTerms]]} {
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![is_repeater $inst]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $nets
+}
+
 # A leaf is ungated when its net reaches the clock port through buffers alone.
 proc gate_above {net} {
   global cts
@@ -269,19 +293,29 @@ foreach macro $macros {
   set bad {}
   set clk1 [$macro findITerm clk1]
   set clk0 [$macro findITerm clk0]
-  set leaf [$clk1 getNet]
-  if {$leaf eq "NULL"} {
-    result 0 leaf/$name "clk1 is unconnected"
+  if {[$clk1 getNet] eq "NULL" || [$clk0 getNet] eq "NULL"} {
+    result 0 leaf/$name "a clock pin is unconnected"
     continue
   }
-  if {[$clk0 getNet] ne $leaf} {
-    lappend bad "clk0 on [[$clk0 getNet] getName], clk1 on [$leaf getName]"
-  }
-  set gate [gate_above $leaf]
-  if {$gate ne ""} {
-    lappend bad "leaf [$leaf getName] hangs below $gate"
-  }
   lassign [capture_registers $macro] registers others
+  set branches [nets_above [$clk1 getNet]]
+  foreach pin [concat [list $clk0] [lmap register $registers {$register findITerm CLK}]] {
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set above [nets_above [$pin getNet]]
+    set branches [lmap net $branches {expr {[lsearch -exact $above $net] >= 0 ? $net : [continue]}}]
+  }
+  if {![llength $branches]} {
+    lappend bad "no common branch within three repeaters of clk0, clk1 and the capture registers"
+    set leaf "NULL"
+  } else {
+    set leaf [lindex $branches 0]
+    set gate [gate_above $leaf]
+    if {$gate ne ""} {
+      lappend bad "branch [$leaf getName] hangs below $gate"
+    }
+  }
   if {[llength $registers] == 0} {
     lappend bad "no capture register found from dout1"
   }
@@ -297,15 +331,11 @@ foreach macro $macros {
   }
   set latest -1e9
   set latest_register ""
-  set off_leaf 0
   foreach register $registers {
     set clock_pin [$register findITerm CLK]
     if {$clock_pin eq "NULL"} {
       lappend bad "[plain [$register getName]] has no CLK pin"
       continue
-    }
-    if {[$clock_pin getNet] ne $leaf} {
-      incr off_leaf
     }
     set pin_key [pin_name $clock_pin]
     if {![dict exists $rise_of $pin_key]} {
@@ -318,13 +348,10 @@ foreach macro $macros {
       set latest_register [plain [$register getName]]
     }
   }
-  if {$off_leaf} {
-    lappend bad "$off_leaf of [llength $registers] capture registers off the leaf [$leaf getName]"
-  }
   if {$macro_arrival ne "" && $latest_register ne "" && $latest > $macro_arrival} {
     lappend bad [format "%s clocked %.3f ns after clk1" $latest_register [expr {$latest - $macro_arrival}]]
   }
-  set detail [format "%d capture registers on leaf %s" [llength $registers] [$leaf getName]]
+  set detail [format "%d capture registers below branch %s" [llength $registers] [expr {$leaf eq "NULL" ? "-" : [$leaf getName]}]]
   if {$macro_arrival ne "" && $latest_register ne ""} {
     append detail [format ", clk1 at %.3f ns, latest register at %.3f ns, margin %.3f ns" \
       $macro_arrival $latest [expr {$macro_arrival - $latest}]]

@@ -93,14 +93,19 @@ dict for {name inst} $macros {
 result [expr {[llength $bad] == 0}] macros/orientation [expr {[llength $bad] ? [join $bad ", "] : "every macro N or FS, fixed, inside the core"}]
 
 # Rows of macros along the north and south edges, west to east, with
-# port 0 towards the band (N in the north row, FS in the south row)
+# port 0 towards the band (N in the north row, FS in the south row), or
+# port 1 for the masters that read towards the band
 set bad {}
-foreach row {north_row south_row} orient {R0 MX} {
+foreach row {north_row south_row} orient {R0 MX} turned {MX R0} {
   set previous_x -1
   foreach {kind index} $floorplan($row) {
     set inst [macro $kind $index]
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    if {[$inst getOrient] ne $orient} {
+    set expected $orient
+    if {[lsearch -exact $floorplan(read_port_inward) [[$inst getMaster] getName]] >= 0} {
+      set expected $turned
+    }
+    if {[$inst getOrient] ne $expected} {
       lappend bad "[$inst getName] is [$inst getOrient] in the $row"
     }
     if {$x0 <= $previous_x} {
@@ -427,7 +432,7 @@ foreach net [$block getNets] {
     lappend bad "special wire on signal net [$net getName]"
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && [file tail $database] eq "place.odb"} {
     lappend bad "signal net [$net getName] routed at placement"
   }
 }
@@ -586,7 +591,7 @@ result [expr {$bad_enable == 0}] scan/enable "$bad_enable scan flops not driven 
 # The repairs may have buffered the chain nets, so each link is followed
 # through buffers and inverters, and inversions are counted.
 proc is_buffer {inst} {
-  return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|inv|clkinv|dlygate|dlymetal)} [[$inst getMaster] getName]]
+  return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|clkdlybuf|inv|clkinv|dlygate|dlymetal)} [[$inst getMaster] getName]]
 }
 
 proc follow_chain {net} {
@@ -636,6 +641,10 @@ for {set chain 0} {$chain < $scan(core_chains) + 1} {incr chain} {
   set end {}
   while {$net ne "NULL"} {
     set end [follow_chain $net]
+    if {$end eq {}} {
+      lappend bad "chain $chain ends after [expr {$last eq "" ? "scan_in\[$chain\]" : [$last getName]}] without reaching a flop or scan_out"
+      break
+    }
     lassign $end kind next inversions
     if {$inversions % 2} {
       lappend bad "chain $chain inverted before [expr {$kind eq "flop" ? [$next getName] : $next}]"

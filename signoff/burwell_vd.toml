@@ -22,12 +22,16 @@ name = "shift"
 sdc = ["constraints/burwell_vd.shift.sdc"]
 
 # Macros
+# The layout reads copies of the SRAM LEFs that give each input pin an
+# antenna gate area, which the kit's LEFs leave out.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
