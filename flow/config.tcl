@@ -142,6 +142,8 @@ set cts(hold_margin) 0.05
 set route(layer_adjustments) $place(layer_adjustments)
 set route(setup_margin) 0.10
 set route(hold_margin) 0.05
+set route(eco_slew_margin) 10
+set route(eco_cap_margin) 10
 set route(diode_master) sky130_fd_sc_hd__diode_2
 set route(antenna_margin) 30
 set route(end_iteration) 64

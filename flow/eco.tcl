@@ -36,6 +36,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $route(hold_margin)
+
+# Hold buffers can land far from their loads, so slew and load are repaired
+# once more, with a margin for the sign-off extraction.
+repair_design -slew_margin $route(eco_slew_margin) -cap_margin $route(eco_cap_margin)
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -235,10 +235,13 @@ foreach blockage [$block getBlockages] {
 result [expr {$soft >= 14}] keepouts/channel_mouths "$soft soft blockages"
 
 # Utilization of the area that macros and halos leave
-# The rows cover exactly that area. At placement the tree and the last
-# repairs are still to come, so the target is approached from below.
+# The rows cover exactly that area. At placement the tree, hold repair and
+# the routed repair are still to come, which added 10 to 20% of cell area in
+# the routed runs, so the placed design may sit up to 9 points below the
+# target, and a routed one up to 5.
 set utilization [expr {$cell_area / $row_area}]
-result [expr {$utilization >= $floorplan(utilization) - 0.05 && $utilization <= $floorplan(utilization) + 0.02}] \
+set below [expr {[file tail $database] eq "place.odb" ? 0.09 : 0.05}]
+result [expr {$utilization >= $floorplan(utilization) - $below && $utilization <= $floorplan(utilization) + 0.02}] \
   utilization [format "%.1f%% (%d cells, %.0f um2 on %.0f um2 of rows; target %.0f%%)" \
   [expr {100 * $utilization}] $cells $cell_area $row_area [expr {100 * $floorplan(utilization)}]]
 

@@ -13,4 +13,5 @@ set options {}
 foreach control {Nets/Power Nets/Ground Layers/met5 Layers/via4 Layers/met4 Layers/via3} {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 2 {*}$options $::env(PNG)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 2}]
+save_image -resolution $resolution {*}$options $::env(PNG)

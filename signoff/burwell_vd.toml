@@ -4,13 +4,15 @@ design = "design.json"
 
 [vars]
 rev = "base"
-# The layout that a run judges; -D layout=place checks the placed database.
+# The layout that a run judges; -D layout=place checks the placed database,
+# and -D flow=FOLDER a layout built in another folder.
 layout = "final"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/$layout.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+def = "$flow/$layout.def"
+gds = "$flow/final.gds"
 
 # Modes
 [[mode]]
@@ -26,12 +28,12 @@ sdc = ["constraints/burwell_vd.shift.sdc"]
 # antenna gate area, which the kit's LEFs leave out.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
