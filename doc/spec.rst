@@ -694,3 +694,14 @@ supply only there. Each macro's met4 supply pins connect to the met5 straps
 above it. Fed from both ends, the met5 straps of one net have about 0.39 ohm
 from the ends to the middle in parallel, so 85 mA (ten macros at 8 mW and
 about 70 mW of logic) drops about 4 mV, far within the 3% limit of 54 mV.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9b44ec3``, the last commit that changed
+``rtl/``. The whole sign-off runs of the routed base (run records
+``signoff-1`` and ``signoff-2``) called for no RTL change, and the benches
+cover 100% of the RTL's lines and 99.3% of its branches, which CI holds at
+90% or more. From here on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message.

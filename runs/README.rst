@@ -40,6 +40,14 @@ typical-only SRAM views, so it is an estimate.
      - 194 tracks
      - n/a
      - 47,830 cells synthesized
+   * - `place-1 <place-1.rst>`_
+     - placement, fourteen runs
+     - -0.06 (global route estimate)
+     - -0.07
+     - not timed
+     - 123 tracks, all with free tracks
+     - n/a
+     - 53,887 cells and 16,275 taps, 42.6% of the free area
    * - `cts-1 <cts-1.rst>`_
      - clock tree (the tree builder's leaves)
      - 0.00 (placement estimate)
@@ -72,3 +80,19 @@ typical-only SRAM views, so it is an estimate.
      - n/a
      - 0 (KLayout deck), LVS clean
      - 0.589 mm2 of cells, 4.29 mm2 die
+   * - `route-2 <route-2.rst>`_
+     - GDS, read ports of the delay macros to the band; sign-off FAIL on three pins
+     - +0.17 (sign-off)
+     - 0
+     - +0.10 (sign-off)
+     - 177 tracks, all with free tracks
+     - 0
+     - 0.541 mm2 of cells, 40.6% of the free area, 4.53 mm2 die
+   * - `signoff-2 <signoff-2.rst>`_
+     - sign-off of the GDS of route-2 with the repair after hold
+     - +0.171 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - n/a
+     - 0 (KLayout deck), LVS clean, SIGNOFF PASS
+     - 0.541 mm2 of cells, 4.53 mm2 die, 220.4 mW
