@@ -72,4 +72,11 @@ the 2.7 mm die. The own clock check now asks for one ungated branch buffer
 per macro above its clock pins and its capture registers, since one net for
 all of them breaks the slew limit. Its arrival test, which is the hazard
 that the shared leaf guards against, is unchanged and was seen to fail on a
-database with a buffer inserted on one capture register's clock.
+database with a buffer inserted on one capture register's clock. The branch
+test was seen to fail on a copy of the final database with one capture
+register of SV0 moved onto a leaf of PT3:
+
+.. code-block:: text
+
+   FAIL leaf/u_traceback.u_survivor_0.u_macro: no common branch within three
+        repeaters of clk0, clk1 and the capture registers
