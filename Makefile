@@ -126,8 +126,8 @@ LAYOUT_COMMON = flow/setup.tcl flow/config.tcl flow/dont_use.tcl constraints/bur
 floorplan_inputs = flow/floorplan.tcl $(wildcard flow/pdn.tcl flow/scan_insert.tcl) $(BUILD)/synth.v
 place_inputs = flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(BUILD)/floorplan.odb
 cts_inputs = flow/cts.tcl flow/macro_leaves.tcl $(BUILD)/place.odb
-route_inputs = flow/route.tcl $(BUILD)/cts.odb $(SRAM_LEFS)
-eco_inputs = flow/eco.tcl $(BUILD)/route.odb
+route_inputs = flow/route.tcl flow/detailed_route.tcl $(BUILD)/cts.odb $(SRAM_LEFS)
+eco_inputs = flow/eco.tcl flow/detailed_route.tcl $(BUILD)/route.odb
 final_inputs = flow/final.tcl flow/macro_leaves.tcl $(BUILD)/eco.odb
 
 floorplan place cts route eco final: %: $(BUILD)/%.odb
@@ -277,7 +277,7 @@ $(STAGE_CHECKS)/four_state.done: $(STAGE_CHECKS)/four_state.inputs
 
 # Insertion delay and macro leaves
 clock-tree-check: $(STAGE_CHECKS)/clock_tree.done
-$(STAGE_CHECKS)/clock_tree.inputs: scripts/check_clock_tree.tcl $(LAYOUT_COMMON) FORCE
+$(STAGE_CHECKS)/clock_tree.inputs: scripts/check_clock_tree.tcl scripts/check_report.tcl $(LAYOUT_COMMON) FORCE
 	$(call hash_with_database,clock_tree $(CLOCK_INSERTION_LIMIT))
 $(STAGE_CHECKS)/clock_tree.done: $(STAGE_CHECKS)/clock_tree.inputs
 	@CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/check_clock_tree.tcl > $(STAGE_CHECKS)/clock_tree.log 2>&1; status=$$?; \
@@ -289,7 +289,7 @@ $(STAGE_CHECKS)/clock_tree.done: $(STAGE_CHECKS)/clock_tree.inputs
 
 # Floorplan and scan targets of the same database
 stage-floorplan-check: $(STAGE_CHECKS)/floorplan.done
-$(STAGE_CHECKS)/floorplan.inputs: scripts/check_floorplan.tcl flow/config.tcl FORCE
+$(STAGE_CHECKS)/floorplan.inputs: scripts/check_floorplan.tcl scripts/check_report.tcl flow/config.tcl FORCE
 	$(call hash_with_database,floorplan)
 $(STAGE_CHECKS)/floorplan.done: $(STAGE_CHECKS)/floorplan.inputs
 	@CHECK_DATABASE=$(LAYOUT_DATABASE) $(LAYOUT) scripts/check_floorplan.tcl > $(STAGE_CHECKS)/floorplan.log 2>&1; status=$$?; \

@@ -3,6 +3,7 @@ set clock_tree_built 1
 set previous route
 source flow/setup.tcl
 source flow/config.tcl
+source flow/detailed_route.tcl
 
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports/eco
@@ -74,13 +75,6 @@ dict for {name net} $changed {
 }
 puts "ECO: [dict size $changed] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
-set antennas [check_antennas -report_file $reports/antenna.rpt]
-if {$antennas > 0} {
-  repair_antennas $route(diode_master) -ratio_margin $route(antenna_margin)
-  detailed_placement
-  detailed_route -output_drc $reports/drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
-  check_antennas -report_file $reports/antenna.rpt
-}
+route_and_repair_antennas $reports
 write_db $::env(BUILD)/eco.odb
 write_def $::env(BUILD)/eco.def

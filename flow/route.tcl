@@ -3,6 +3,7 @@ set clock_tree_built 1
 set previous cts
 source flow/setup.tcl
 source flow/config.tcl
+source flow/detailed_route.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -71,14 +72,7 @@ global_route -end_incremental
 check_placement -verbose
 
 # Detailed route
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
-set antennas [check_antennas -report_file $reports/antenna.rpt]
-if {$antennas > 0} {
-  repair_antennas $route(diode_master) -ratio_margin $route(antenna_margin)
-  detailed_placement
-  detailed_route -output_drc $reports/drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
-  check_antennas -report_file $reports/antenna.rpt
-}
+route_and_repair_antennas $reports
 
 # Reports on global-route estimates
 estimate_parasitics -global_routing

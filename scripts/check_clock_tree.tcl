@@ -19,19 +19,7 @@ if {$stage ne "place"} {
 set previous $stage
 source flow/setup.tcl
 set block [ord::get_db_block]
-set passed 0
-set failed 0
-
-proc result {ok name detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $name: $detail"
-  } else {
-    incr failed
-    puts "FAIL $name: $detail"
-  }
-}
+source scripts/check_report.tcl
 
 # Parasitics
 # A routed database is extracted with the kit's maximum RC rules, the slow

@@ -8,19 +8,7 @@ if {[info exists ::env(CHECK_DATABASE)]} {
 read_db $database
 set db [ord::get_db]
 set block [ord::get_db_block]
-set passed 0
-set failed 0
-
-proc result {ok name detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $name: $detail"
-  } else {
-    incr failed
-    puts "FAIL $name: $detail"
-  }
-}
+source scripts/check_report.tcl
 
 proc um {value} {
   return [ord::dbu_to_microns $value]
