@@ -25,7 +25,8 @@ against the specification's 3.5 ns. The alignment monitor also cannot flag a
 carrier phase offset. Both are listed in `signoff/pending`. The RTL is
 frozen at commit 9b44ec3 (specification, "RTL freeze"). The two functional
 changes have not been started. The figures below come from the layout of
-commit c0f5514 and the runs named beside them (records in `runs/`).
+commit c0f5514 and the runs named beside them (records in `runs/`). The flow
+at commit 4570a16 rebuilds that layout with an identical final DEF.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
