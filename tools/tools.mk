@@ -3,6 +3,8 @@
 # Synthesis, layout and equivalence
 SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
+LAYOUT_INPUTS = $(LAYOUT_HOOKS)
 EQUIVALENCE = tools/equiv.sh
 
 # RTL checks and simulation
