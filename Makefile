@@ -73,7 +73,7 @@ BENCH_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json
 
 # Every run of design.json, at the core clock period as sign-off runs them
 bench: $(BUILD)/bench.done
-$(BUILD)/bench.inputs: $(RTL) $$(BENCH_FILES) $(MACRO_MODELS) FORCE
+$(BUILD)/bench.inputs: $(RTL) $$(BENCH_FILES) $(MACRO_MODELS) $(CASE_FILES) design.json FORCE
 	$(call hash_inputs,bench)
 $(BUILD)/bench.done: $(BUILD)/bench.inputs
 	@mkdir -p $(BUILD)/bench
@@ -122,7 +122,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.inputs
 
 # Layout stages
 # Each stage reads the database of the one before and writes its own .odb and .def.
-LAYOUT_COMMON = flow/setup.tcl flow/config.tcl flow/dont_use.tcl constraints/burwell_vd.func.sdc $(SRAM_LIBS)
+LAYOUT_COMMON = flow/setup.tcl flow/config.tcl flow/dont_use.tcl constraints/burwell_vd.func.sdc $(SRAM_LIBS) $(LAYOUT_INPUTS)
 floorplan_inputs = flow/floorplan.tcl $(wildcard flow/pdn.tcl flow/scan_insert.tcl) $(BUILD)/synth.v
 place_inputs = flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(BUILD)/floorplan.odb
 cts_inputs = flow/cts.tcl flow/macro_leaves.tcl $(BUILD)/place.odb

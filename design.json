@@ -37,12 +37,11 @@
       "+test=gaps",
       "+test=bubbles",
       "+test=extremes",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=resets",
       "+test=status_reset",
-      "+test=config_race",
-      "+test=ring",
-      "+test=monitor"
+      "+test=registers",
+      "+test=monitor",
+      "+test=rotations"
     ]
   },
   "spec": "doc/spec.rst",

@@ -56,6 +56,16 @@ A rotation of the carrier by pi/4 adds 1 to every Zk, which only changes A, so
 the code is transparent to it and the precoding removes its effect on the
 data.
 
+The removal starts with the second word of a pass. After a core reset the
+output undoes the precoding of the first valid word against v' = 0, as the
+transmitter starts, but under a rotation of k pi/4 every received v is
+v + k. The first word therefore carries u + k (mod 8) in w11, w8 and w4, and
+its other eight bits are right. From the second word on the rotation has no
+effect, because the difference of two received values equals that of the
+sent ones. For example, at k = 3 a first sent word of 0x5BD (u = 7) comes out
+as 0x1B5 (u = 2). The bench run ``rotations`` checks this on noise-free input
+for k = 0 to 7.
+
 Encoder state
 ~~~~~~~~~~~~~
 

@@ -255,7 +255,7 @@ def check_case_files(folder):
     names = sorted(p.name for p in folder.iterdir() if p.is_dir())
     expected_names = sorted(["workload", "remerge", "gaps", "reset_a", "reset_b", "monitor_aligned",
                              "monitor_misaligned", "monitor_rotated", "monitor_alternating",
-                             "extremes"])
+                             "extremes"] + [f"rotation_{k}" for k in range(cases.ROTATIONS)])
     expect(names == expected_names, f"case folders {names}")
     for name in names:
         files = {f: read_hex(folder / name / f, CASE_DIGITS[f]) for f in CASE_FILES}
@@ -298,6 +298,12 @@ def check_case_files(folder):
             expect(any(flags), f"{name}: no flagged window")
         if name == "monitor_alternating":
             expect(flags == [k % 2 for k in range(len(flags))], f"{name}: flags do not alternate")
+        if name.startswith("rotation_"):
+            k = int(name.split("_")[1])
+            sent = files["sent.hex"]
+            wanted = [cases.rotated_first_word(sent[0], k)] + sent[1:]
+            expect(files["expect.hex"] == wanted,
+                   f"{name}: decoded words differ from the sent ones beyond the first word's u + {k}")
         if name == "gaps":
             pages = [valid[p:p + cases.PAGE] for p in range(0, slots, cases.PAGE)]
             longest, run = 0, 0
