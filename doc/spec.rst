@@ -643,9 +643,12 @@ about 1,080 um. SV4 and SV5 cannot stack in a 600 um band (795 um), and
 beside a centred array they would not fit, so the band is laid out by width.
 
 The outline is a rectangle of 1.6:1 whose free area (core area less the
-macros and their 40 um halos) holds the cells at 44%. The cell area is the
-synthesized area times 1.33, the growth that placement, the clock tree and
-the repairs were measured to add (run record ``route-2``). The survivor
+macros and their 40 um halos) holds the routed cells at 44%. The routed layout
+must land within one point of that, between 43% and 45%. The outline is sized
+from the cell area of the last routed run (taps, tree, repairs and hold
+buffers included), which was 542,029 um2 in ``route-4`` against 456,579 um2
+for the scan netlist. The die must also stay within the specification's
+4,425,000 um2. The survivor
 macros face the band with their write port (N in the north row, FS in the
 south row), because their write data come from the ACS array in the band.
 The parallel-transition macros face it with their read port (FS in the north
@@ -675,26 +678,57 @@ and on met2 in the north gap (clocks, resets and ring) and the south gap
 Clock tree and power
 --------------------
 
-The ``clk`` pin enters in the middle of the north edge. A buffered trunk runs
-down the central gap to the band, and an H-tree along the band, centred on
-the ACS array, feeds the leaf clusters and drops into the channels to reach
-both clock pins of each macro. Insertion delay must stay within 3.5 ns at
-every flop and macro pin at the slow corner, which we split as 0.8 ns of
-trunk, 1.2 ns of H-tree, 0.5 ns of clock gate and 0.7 ns of leaf.
+The ``clk`` pin enters in the middle of the north edge, and its wire runs
+down the central gap to the band. Every flop is five cells below the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Load
+     - Slow-corner delay
+   * - Root, at the foot of the gap (two side by side)
+     - ``clkbuf_16``
+     - up to 150 fF of arm inputs
+     - 0.5 ns
+   * - Arm, beside the roots, with the long wire out to its taps
+     - ``clkbuf_16``
+     - up to 300 fF
+     - 0.5 to 0.6 ns
+   * - Tap, at the centre of its level buffers
+     - ``clkbuf_16``
+     - up to 220 fF
+     - 0.35 to 0.6 ns
+   * - Level buffer, or a macro branch
+     - ``clkbuf_16``
+     - up to 220 fF
+     - 0.45 to 0.55 ns
+   * - Clock gate copy, or ungated leaf
+     - ``sdlclkp_4``, ``clkbuf_16``
+     - up to 60 fF, 100 fF
+     - 0.5 to 0.6 ns
+
+Each level is cut into groups by load (pin capacitance plus the wire
+estimated from the group's spread), not by a fixed fanout, and each buffer
+stands at the centre of its group. A clock gate is copied as often as its
+registers need, and each copy drives its registers directly, so no leaf
+buffer sits below a gate. Taps whose registers come early get a clock delay
+cell, but never one that brings them within 0.25 ns of the latest pin.
+Insertion delay must stay within 3.5 ns at every flop and macro pin at the
+slow corner. The wire of a stage is a small share of its delay (some 17 ps
+of RC on a millimetre of met3), so the trunks use the default rule. The
+pin stays in the middle gap, because every gap is equally deep and the
+middle one keeps the longest arm, to either end of the band, shortest.
 
 Each macro and the registers that capture its read data hang below one
 ungated branch buffer, and the macro's clock pins are reached through a delay
 cell, so that no capture register is clocked later than its macro. One leaf
 for both clock pins and the 32 registers would span about a millimetre and
 give 450 ps of clock slew at the typical corner against the 150 ps limit.
-The clock gates are copied so that each drives one branch of at most four
-leaves, because an ``sdlclkp`` cell with 0.48 pF behind it gives a 2 ns slew.
-``ring_clk`` has its own small tree at the ring node.
-
-The built tree meets the slew and skew limits but not the insertion limit:
-a clock buffer stage takes 0.35 to 0.8 ns at the slow corner, and the six or
-seven stages from the pin to a leaf come to 3.7 to 4.0 ns at the farthest
-registers (run records ``cts-2`` and ``route-2``).
+The macro branches hang on the arms, a level above the registers' level
+buffers, which pays for the delay cells. ``ring_clk`` has its own small tree
+at the ring node.
 
 Met1 rails, met4 vertical straps in the logic areas (1.6 um wide, 54.3 um
 pitch) and met5 horizontal straps over the whole die, macros included

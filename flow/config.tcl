@@ -6,11 +6,11 @@ set floorplan(aspect) 1.6
 set floorplan(site) unithd
 set floorplan(core_margin) 5.0
 
-# The outline is sized for the area that placement, the clock tree and the
-# repairs add on top of the scan netlist. Routed layouts at growths of 1.15,
-# 1.26, 1.30 and 1.38 came out at 47.9%, 45.9%, 45.5% and 41.5% of the free
-# area, so 1.33 aims at 44%. Measure it again at each netlist freeze.
-set floorplan(area_growth) 1.33
+# The outline is sized for the cell area of the routed layout (every cell
+# but fill, taps included), as measured on the last routed run of the
+# frozen netlist: 542,029 um2 in route-4, where the scan netlist's 456,579
+# um2 grew by the placement repairs, taps, tree and hold buffers.
+set floorplan(routed_area) 542000
 
 # Macros
 set floorplan(survivor_master) sky130_sram_1kbyte_1rw1r_32x256_8
@@ -106,42 +106,49 @@ set place(spare_groups) {
 }
 
 # Clock tree
-# The H-tree and the levels below it are built from the largest clock
-# buffer. At the slow corner a stage takes 0.3 to 0.9 ns by its load, so the
-# levels keep their fanout low: leaves of up to 16 registers within 100 um
-# (half perimeter), branches (an ungated buffer, a clock gate or a macro
-# branch) of up to 4 leaves within 150 um, and levels of fanout 5 up to the
-# tap. Clock gates are sized up and copied so that each drives one branch.
-# The leaves of a macro's capture registers take 12 registers within
-# 200 um, since those registers lie in a row along the macro.
+# Every register is five cells below the clk port: a root and an arm at the
+# foot of the pin's wire, a tap, a level buffer, and a clock gate copy or
+# leaf buffer. A stage at the slow corner takes 0.3 ns plus about 1.5 ns per
+# pF of load, so each level is cut into groups by load (pins at the slow
+# corner plus the wire estimated at the clock layer's 0.215 fF/um) rather
+# than by count. A gate copy (sdlclkp_4) gave 0.36 ns of slew at the slow
+# corner and 85 ps at the typical one into 75 fF, so 60 fF keeps the clock
+# pins well inside 150 ps; a clkbuf_16 leaf takes 100 fF (about 0.2 ns at
+# the slow corner), and the levels above it 220 fF, where the slew into the
+# next buffer stays near 0.35 ns. An arm drives up to 300 fF, most of it
+# the wire out from the foot, and a root 150 fF of arms beside it.
 set cts(port_buffer) sky130_fd_sc_hd__buf_4
 set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(level_buffer) sky130_fd_sc_hd__clkbuf_16
 set cts(macro_delay) sky130_fd_sc_hd__clkdlybuf4s25_2
 set cts(gate_masters) {sky130_fd_sc_hd__sdlclkp_2}
 set cts(gate_master) sky130_fd_sc_hd__sdlclkp_4
-set cts(htree_arm) 650.0
-set cts(fanout) 5
-set cts(branch_fanout) 4
-set cts(branch_span) 150.0
-set cts(leaf_size) 16
-set cts(leaf_span) 100.0
-set cts(macro_leaf_size) 12
-set cts(macro_leaf_span) 200.0
+set cts(wire_cap) 0.000215
+set cts(gate_load) 0.060
+set cts(leaf_load) 0.100
+set cts(level_load) 0.220
+set cts(tap_load) 0.220
+set cts(arm_load) 0.300
+set cts(root_load) 0.150
 
 # Clock delay cells for the tap balance, with their delay at the slow corner
 set cts(balance_cells) {sky130_fd_sc_hd__clkbuf_2 0.27 sky130_fd_sc_hd__clkdlybuf4s18_2 0.41 sky130_fd_sc_hd__clkdlybuf4s25_2 0.56 sky130_fd_sc_hd__clkdlybuf4s50_2 0.89}
 set cts(balance_tolerance) 0.15
+set cts(balance_room) 0.25
 set cts(port_tolerance) 0.25
 set cts(setup_margin) 0.15
 set cts(hold_margin) 0.05
 
 # Routing
-# The adjustments of placement, so that the global route sees the same
-# capacity that the placer planned for.
-set route(layer_adjustments) $place(layer_adjustments)
+# Share of each layer's tracks that the global route keeps back, from what
+# the detailed routes of the ACS array filled with no violation (99.9th
+# percentile of the gcells, run route-5): 74% of the met1 tracks, 78% of
+# met2 and 96% of met3. Placement keeps its larger margins, which spread
+# the array.
+set route(layer_adjustments) {met1 0.26 met2 0.22 met3 0.05 met4 0.10}
 set route(setup_margin) 0.10
 set route(hold_margin) 0.05
+set route(eco_setup_margin) 0.05
 set route(eco_slew_margin) 10
 set route(eco_cap_margin) 10
 set route(diode_master) sky130_fd_sc_hd__diode_2

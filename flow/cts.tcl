@@ -65,6 +65,79 @@ foreach {kind index} $floorplan(north_row) {
 }
 set centre_y [expr {($band_y0 + $band_y1) / 2.0}]
 
+# Trunk
+# No row lies in the gap between SV0 and SV1, so the pin's wire runs down the
+# gap to the roots, which stand side by side at its foot.
+set pin_x [lindex [box_um [[$block findBTerm clk] getBBox]] 0]
+set foot_y [expr {$band_y1 - $floorplan(halo) - 4.0}]
+set clk_net [port_net clk]
+
+proc pin_centre {iterm} {
+  lassign [box_um [$iterm getBBox]] x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+
+proc move_pin {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Input capacitance of a load pin at the slow corner, in pF
+proc pin_cap {iterm} {
+  global pin_caps
+  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+  if {![info exists pin_caps($key)]} {
+    set lib_pin [lindex [get_lib_pins -quiet */$key] 0]
+    if {$lib_pin eq ""} {
+      error "no Liberty pin $key"
+    }
+    set pin_caps($key) [get_property $lib_pin capacitance]
+  }
+  return $pin_caps($key)
+}
+
+proc load_of {iterm} {
+  return [list $iterm {*}[pin_centre $iterm] [pin_cap $iterm]]
+}
+
+# Load of a group
+# The wire of a group driven from its centre is estimated from the spread of
+# its pins, half a perimeter for a few pins and more for many, at the clock
+# layer's capacitance.
+proc group_load {loads {extra {}}} {
+  global cts
+  set xs [concat [lmap load $loads {lindex $load 1}] [lmap point $extra {lindex $point 0}]]
+  set ys [concat [lmap load $loads {lindex $load 2}] [lmap point $extra {lindex $point 1}]]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $xs]
+  set wire [expr {max($width + $height, 0.75 * sqrt($count * $width * $height) + ($width + $height) / 2.0)}]
+  set pins [tcl::mathop::+ 0.0 {*}[lmap load $loads {lindex $load 3}]]
+  return [expr {$pins + $cts(wire_cap) * $wire}]
+}
+
+# Groups within a load
+# A group over its load is cut in two across its widest spread, at the
+# middle pin, until every group fits.
+proc split_by_load {loads limit {extra {}}} {
+  if {[llength $loads] < 2 || [group_load $loads $extra] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$spread_x >= $spread_y ? 1 : 2}] $loads]
+  set cut [expr {[llength $loads] / 2}]
+  return [concat [split_by_load [lrange $sorted 0 $cut-1] $limit $extra] [split_by_load [lrange $sorted $cut end] $limit $extra]]
+}
+
+proc centre_of {loads} {
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+  return [list $x $y]
+}
+
 # Clock buffers placed by hand
 proc clock_buffer {name master x y input} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
@@ -81,123 +154,15 @@ proc output_net {inst} {
   return [[$inst findITerm X] getNet]
 }
 
-set clk_net [port_net clk]
-
-# Trunk
-# No row lies in the gap between SV0 and SV1, so the pin's wire runs down the
-# gap, and the roots of the H-tree stand side by side at its foot. A buffer
-# of its own at the foot would cost the slow corner 0.4 ns.
-set pin_x [lindex [box_um [[$block findBTerm clk] getBBox]] 0]
-set foot_y [expr {$band_y1 - $floorplan(halo) - 4.0}]
-
-# H-tree
-# Each root at the foot of the trunk drives one branch of the H: a stem
-# down to the middle line of the band in the ACS array, a bar along that
-# line and an upright with a tap in the middle of the upper and the lower
-# half of the band. The uprights stand at a quarter and three quarters of
-# the arm on either side. Each far upright is cut into two branches, which
-# keeps the far roots' load near that of the near ones. A single root, or a
-# level of buffers where the bars branch, would each cost the slow corner
-# about half a nanosecond. Beside SV4 and SV5 the rows lie only above and
-# below the macros, so a tap that would fall on their halo moves into the
-# middle of the strip of rows.
-proc on_halo {x y} {
-  global floorplan
-  foreach {kind index} $floorplan(band_macros) {
-    lassign [macro_box $kind $index] x0 y0 x1 y1
-    set halo $floorplan(halo)
-    if {$x > $x0 - $halo && $x < $x1 + $halo && $y > $y0 - $halo && $y < $y1 + $halo} {
-      return [list [expr {$y0 - $halo}] [expr {$y1 + $halo}]]
-    }
-  }
-  return {}
-}
-
-proc tap_place {x y half} {
-  global band_y0 band_y1
-  set halo [on_halo $x $y]
-  if {[llength $halo]} {
-    set y [expr {$half eq "north" ? ([lindex $halo 1] + $band_y1) / 2.0 : ($band_y0 + [lindex $halo 0]) / 2.0}]
-  }
-  return [list $x $y]
-}
-
-set root_x $pin_x
-set roots {}
-set taps {}
-set bar [expr {($band_y1 - $band_y0) / 4.0}]
-foreach side {west east} sign {-1 1} {
-  set x [expr {$root_x + $sign * 0.5 * $cts(htree_arm)}]
-  set root [clock_buffer clk_htree_root_${side}_near $cts(root_buffer) $root_x $foot_y $clk_net]
-  lappend roots $root
-  foreach half {north south} offset [list $bar [expr {-$bar}]] {
-    lassign [tap_place $x [expr {$centre_y + $offset}] $half] tap_x tap_y
-    set tap [clock_buffer clk_htree_tap_${side}_near_$half $cts(root_buffer) $tap_x $tap_y [output_net $root]]
-    lappend taps [list $tap $tap_x $tap_y]
-  }
-  set x [expr {$root_x + $sign * 1.5 * $cts(htree_arm)}]
-  foreach half {north south} offset [list $bar [expr {-$bar}]] {
-    set root [clock_buffer clk_htree_root_${side}_far_$half $cts(root_buffer) $root_x $foot_y $clk_net]
-    lassign [tap_place $x [expr {$centre_y + $offset}] $half] tap_x tap_y
-    set tap [clock_buffer clk_htree_tap_${side}_far_$half $cts(root_buffer) $tap_x $tap_y [output_net $root]]
-    lappend roots $root
-    lappend taps [list $tap $tap_x $tap_y]
-  }
-}
-
-proc nearest_tap {x y} {
-  global taps
-  set best ""
-  set best_distance 1e30
-  foreach entry $taps {
-    lassign $entry tap tap_x tap_y
-    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-    if {$distance < $best_distance} {
-      set best $tap
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-proc pin_centre {iterm} {
-  lassign [box_um [$iterm getBBox]] x0 y0 x1 y1
-  return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
-}
-
-proc move_pin {iterm net} {
-  $iterm disconnect
-  $iterm connect $net
-}
-
-# Levels below the taps
-# A level cuts its loads across their widest spread into as many groups as
-# its fanout needs, and drives each group from a buffer at its centre. The
-# tree builder would stack a level for every two groups, which the
-# insertion limit cannot afford at the slow corner.
-proc split_loads {loads size {span 1e30}} {
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set count [llength $loads]
-  set groups [expr {max(($count + $size - 1) / $size, ($spread_x + $spread_y > $span && $count > 1) ? 2 : 1)}]
-  if {$groups == 1} {
-    return [list $loads]
-  }
-  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
-  set sorted [lsort -real -index $axis $loads]
-  set cut [expr {int(round(double($count) * ($groups / 2) / $groups))}]
-  return [concat [split_loads [lrange $sorted 0 $cut-1] $size $span] [split_loads [lrange $sorted $cut end] $size $span]]
-}
-
-proc buffer_level {loads size prefix {span 1e30}} {
+# One level of buffers, each at the centre of its group, with the loads
+# moved to its output. Returns the buffers' inputs as the loads of the next
+# level up.
+proc buffer_level {loads limit prefix} {
   global cts
   set level {}
   set index 0
-  foreach group [split_loads $loads $size $span] {
-    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+  foreach group [split_by_load $loads $limit] {
+    lassign [centre_of $group] x y
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cts(level_buffer)] ${prefix}_$index]
     set net [odb::dbNet_create [ord::get_db_block] ${prefix}_${index}_clk]
     $net setSigType CLOCK
@@ -207,33 +172,13 @@ proc buffer_level {loads size prefix {span 1e30}} {
     }
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
-    lappend level [list [$inst findITerm A] $x $y]
+    lappend level [load_of [$inst findITerm A]]
     incr index
   }
   return $level
 }
 
-proc load_of {iterm} {
-  return [list $iterm {*}[pin_centre $iterm]]
-}
-
-# Sinks of the clk port, the roots aside
-set clk_sinks {}
-foreach iterm [$clk_net getITerms] {
-  if {[$iterm getInst] ni $roots} {
-    lappend clk_sinks $iterm
-  }
-}
-
-# Every register gets its clock from a leaf buffer of at most 16 registers
-# within 100 um, which keeps the clock pins under 150 ps at the typical
-# corner. The leaves hang on branches: an ungated buffer, a clock gate or a
-# macro branch, each with a few leaves close together. The branches of a
-# tap hang below it on levels of fanout 5, as many as their count needs.
-proc leaves {loads prefix} {
-  global cts
-  return [buffer_level $loads $cts(leaf_size) $prefix $cts(leaf_span)]
-}
+set clk_sinks [$clk_net getITerms]
 
 # Macro branches
 # The macro holds its read data only about 1 ns past the next rising edge
@@ -243,13 +188,11 @@ proc leaves {loads prefix} {
 # clock delay cells placed at the nearest rows, both clock pins of the
 # macro, which then see the clock a delay cell's worth after the registers.
 # One leaf for the registers and both pins would span a millimetre and give
-# over 400 ps of slew at the typical corner. The macro branches hang a level
-# higher than the others, which pays for the delay cells and their heavier
-# load, since the capture registers end several scan chains and so count
-# among the registers on port paths.
+# over 400 ps of slew at the typical corner. The branch stands where the
+# level buffers of the registers stand, so both pins and the capture
+# registers are as deep as any register.
 set captured {}
-set branch_loads [dict create]
-set macro_loads [dict create]
+set upper_loads {}
 foreach kind {survivor delay} {
   set index 0
   while {[set macro [$block findInst [string map [list * $index] $floorplan(${kind}_pattern)]]] ne "NULL"} {
@@ -269,7 +212,7 @@ foreach kind {survivor delay} {
     if {![llength $registers]} {
       error "no read registers found for [$macro getName]"
     }
-    set loads [buffer_level $registers $cts(macro_leaf_size) ${name}_leaf $cts(macro_leaf_span)]
+    set loads [buffer_level $registers $cts(leaf_load) ${name}_leaf]
     foreach pin {clk0 clk1} {
       set iterm [$macro findITerm $pin]
       lassign [pin_centre $iterm] x y
@@ -278,23 +221,23 @@ foreach kind {survivor delay} {
       lappend loads [load_of [$delay findITerm A]]
       dict set captured $iterm 1
     }
-    set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+    lassign [centre_of $loads] x y
     set branch [clock_buffer $name $cts(level_buffer) $x $y $clk_net]
     foreach load $loads {
       move_pin [lindex $load 0] [output_net $branch]
     }
-    dict lappend macro_loads [nearest_tap $x $y] [load_of [$branch findITerm A]]
+    lappend upper_loads [load_of [$branch findITerm A]]
     incr index
   }
 }
 
-# Gated branches
-# Each clock gate drives leaves only. A gate with more leaves than a branch
-# takes is copied, and each copy stands among its leaves. The copies share
-# the gate's enable and test enable.
+# Clock gates
+# Each gate is copied as often as its registers need, and every copy drives
+# its registers straight, within a load that keeps their clock pins under
+# the slew limit. The copies share the gate's enable and test enable.
 set gate_master [$db findMaster $cts(gate_master)]
 set gate_copies 0
+set drivers {}
 foreach iterm $clk_sinks {
   set inst [$iterm getInst]
   if {[dict exists $captured $iterm] || [[$inst getMaster] getName] ni $cts(gate_masters)} {
@@ -309,11 +252,9 @@ foreach iterm $clk_sinks {
       lappend loads [load_of $pin]
     }
   }
-  set gate_name [string map {. _ \\ {} [ {} ] {}} [$inst getName]]
   set index 0
-  foreach group [split_loads [leaves $loads ${gate_name}_leaf] $cts(branch_fanout) $cts(branch_span)] {
-    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+  foreach group [split_by_load $loads $cts(gate_load)] {
+    lassign [centre_of $group] x y
     if {$index == 0} {
       set gate $inst
       set net $gated
@@ -333,53 +274,58 @@ foreach iterm $clk_sinks {
     }
     $gate setLocation [dbu $x] [dbu $y]
     $gate setPlacementStatus PLACED
-    dict lappend branch_loads [nearest_tap $x $y] [list [$gate findITerm CLK] $x $y]
+    lappend drivers [load_of [$gate findITerm CLK]]
     incr index
   }
 }
 puts "Clock gates: $gate_copies copies"
 
-# Ungated branches
-set ungated [dict create]
+# Ungated registers
+set ungated {}
 foreach iterm $clk_sinks {
-  if {[dict exists $captured $iterm] || [$iterm getNet] ne $clk_net} {
-    continue
+  if {![dict exists $captured $iterm] && [$iterm getNet] eq $clk_net} {
+    lappend ungated [load_of $iterm]
   }
-  set load [load_of $iterm]
-  dict lappend ungated [nearest_tap {*}[lrange $load 1 2]] $load
 }
+set drivers [concat $drivers [buffer_level $ungated $cts(leaf_load) clk_leaf]]
 
-# Levels and taps
-foreach entry $taps {
-  set tap [lindex $entry 0]
-  set name [$tap getName]
-  set loads {}
-  if {[dict exists $ungated $tap]} {
-    set loads [buffer_level [leaves [dict get $ungated $tap] ${name}_leaf] $cts(branch_fanout) ${name}_branch $cts(branch_span)]
+# Levels, taps, arms and roots
+# The gates and leaves hang on one level of buffers and the level buffers on
+# taps. Arms at the foot of the pin's wire drive the long wires out to the
+# taps and the macro branches, and two roots there take the pin's wire, so
+# the port sees few loads. A macro branch hangs on an arm, a level
+# higher than the registers' level buffers, which pays for the delay cells
+# in front of its pins. Every register is then five cells below the port,
+# a gate included.
+set levels [buffer_level $drivers $cts(level_load) clk_level]
+set taps [buffer_level $levels $cts(tap_load) clk_tap]
+set arms {}
+foreach group [split_by_load [concat $taps $upper_loads] $cts(arm_load) [list [list $pin_x $foot_y]]] {
+  set arm [odb::dbInst_create $block [$db findMaster $cts(root_buffer)] clk_arm_[llength $arms]]
+  set net [odb::dbNet_create $block clk_arm_[llength $arms]_clk]
+  $net setSigType CLOCK
+  [$arm findITerm X] connect $net
+  foreach load $group {
+    move_pin [lindex $load 0] $net
   }
-  if {[dict exists $branch_loads $tap]} {
-    lappend loads {*}[dict get $branch_loads $tap]
-  }
-  set level $loads
-  set depth 0
-  while {[llength $level] > $cts(fanout)} {
-    set level [buffer_level $level $cts(fanout) ${name}_level_$depth]
-    if {$depth == 0 && [dict exists $macro_loads $tap]} {
-      lappend level {*}[dict get $macro_loads $tap]
-    }
-    incr depth
-  }
-  if {$depth == 0 && [dict exists $macro_loads $tap]} {
-    set level [concat $level [dict get $macro_loads $tap]]
-  }
-  foreach load $level {
-    move_pin [lindex $load 0] [output_net $tap]
-  }
-  puts "Tap $name: [llength $loads] branches below $depth levels"
+  $arm setLocation [dbu $pin_x] [dbu [expr {$foot_y - 10.0}]]
+  $arm setPlacementStatus PLACED
+  lappend arms [load_of [$arm findITerm A]]
 }
-if {[llength [$clk_net getITerms]] != [llength $roots]} {
-  error "[expr {[llength [$clk_net getITerms]] - [llength $roots]}] sinks left on the clk port"
+set roots 0
+foreach group [split_by_load $arms $cts(root_load)] {
+  set root [clock_buffer clk_root_$roots $cts(root_buffer) $pin_x $foot_y $clk_net]
+  foreach load $group {
+    move_pin [lindex $load 0] [output_net $root]
+  }
+  incr roots
 }
+puts [format "Clock tree: %d gates and leaves, %d level buffers, %d taps, %d macro branches, %d arms, %d roots" \
+  [llength $drivers] [llength $levels] [llength $taps] [llength $upper_loads] [llength $arms] $roots]
+if {[llength [$clk_net getITerms]] != $roots} {
+  error "[expr {[llength [$clk_net getITerms]] - $roots}] sinks left on the clk port"
+}
+set taps [concat [lmap load $taps {[lindex $load 0] getInst}] [lmap load $upper_loads {[lindex $load 0] getInst}]]
 
 # Ring clock
 # The ring node's registers get leaves of their own below a root at the foot
@@ -388,7 +334,7 @@ set ring_net [port_net ring_clk]
 set ring_loads [lmap iterm [$ring_net getITerms] {load_of $iterm}]
 set ring_pin_x [lindex [box_um [[$block findBTerm ring_clk] getBBox]] 0]
 set ring_root [clock_buffer ring_clk_root $cts(root_buffer) $ring_pin_x $foot_y $ring_net]
-foreach load [leaves $ring_loads ring_clk_leaf] {
+foreach load [buffer_level $ring_loads $cts(leaf_load) ring_clk_leaf] {
   move_pin [lindex $load 0] [output_net $ring_root]
 }
 
@@ -396,11 +342,14 @@ global_connect
 detailed_placement
 
 # Tap balance
-# The taps carry different loads, and the far ones longer wires, so their
-# registers see the clock at different times. Each tap whose registers are
-# on average early by more than the tolerance gets a clock delay cell in
-# front of it, the one that comes nearest to the lag.
+# The taps carry different loads and wires, so their registers see the
+# clock at different times. A tap whose registers are on average early by
+# more than the tolerance gets the clock delay cell that comes nearest to
+# the lag, but never one that overshoots the lag by more than the tolerance,
+# nor one that would bring its latest pin within a margin of the latest pin
+# of the tree, since extraction moves the arrivals by some 10%.
 proc registers_below {net} {
+  global cts
   set pins {}
   set frontier [list $net]
   while {[llength $frontier]} {
@@ -416,7 +365,8 @@ proc registers_below {net} {
           set output [$candidate getNet]
         }
       }
-      if {[$inst isBlock] || [[$inst getMaster] isSequential] || $output eq ""} {
+      set gate [expr {[[$inst getMaster] getName] eq $cts(gate_master)}]
+      if {[$inst isBlock] || ([[$inst getMaster] isSequential] && !$gate) || $output eq ""} {
         lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       } else {
         lappend frontier $output
@@ -426,12 +376,13 @@ proc registers_below {net} {
   return $pins
 }
 
-proc nearest_delay {lag} {
+proc nearest_delay {lag room} {
   global cts
   set best ""
   set best_error $lag
   foreach {master delay} $cts(balance_cells) {
-    if {abs($lag - $delay) < $best_error} {
+    if {$delay <= $lag + $cts(balance_tolerance) && $delay <= $room - $cts(balance_room)
+        && abs($lag - $delay) < $best_error} {
       set best $master
       set best_error [expr {abs($lag - $delay)}]
     }
@@ -439,35 +390,40 @@ proc nearest_delay {lag} {
   return $best
 }
 
-proc mean_arrival {pins} {
+# Mean and latest rising arrival of clock pins at the slow corner
+proc arrivals {pins} {
   set sum 0.0
+  set latest -1e30
   foreach pin $pins {
     with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
       error "no rising clk arrival at [get_full_name $pin]"
     }
     set sum [expr {$sum + ($early + $late) / 2.0}]
+    set latest [expr {max($latest, $late)}]
   }
-  return [expr {$sum / [llength $pins]}]
+  return [list [expr {$sum / [llength $pins]}] $latest]
 }
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set means {}
-foreach entry $taps {
-  set tap [lindex $entry 0]
-  dict set means $tap [mean_arrival [registers_below [output_net $tap]]]
+set tap_arrivals {}
+foreach tap $taps {
+  dict set tap_arrivals $tap [arrivals [registers_below [output_net $tap]]]
 }
-set latest [tcl::mathfunc::max {*}[dict values $means]]
-dict for {tap mean} $means {
-  set lag [expr {$latest - $mean}]
-  set best [nearest_delay $lag]
+set latest_mean [tcl::mathfunc::max {*}[lmap entry [dict values $tap_arrivals] {lindex $entry 0}]]
+set latest_pin [tcl::mathfunc::max {*}[lmap entry [dict values $tap_arrivals] {lindex $entry 1}]]
+dict for {tap entry} $tap_arrivals {
+  lassign $entry mean latest
+  set lag [expr {$latest_mean - $mean}]
+  set best [nearest_delay $lag [expr {$latest_pin - $latest}]]
   if {$lag > $cts(balance_tolerance) && $best ne ""} {
     set box [$tap getBBox]
     insert_buffer -buffer_cell $best -load_pins [get_pins [$tap getName]/A] \
       -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name [$tap getName]_delay -net_name [$tap getName]_delayed
   }
-  puts [format "Tap %s: mean arrival %.3f ns, %.3f ns early, %s" [$tap getName] $mean $lag [expr {$lag > $cts(balance_tolerance) && $best ne "" ? "delayed by $best" : "kept"}]]
+  puts [format "Tap %s: mean arrival %.3f ns, latest %.3f ns, %.3f ns early, %s" [$tap getName] $mean $latest $lag \
+    [expr {$lag > $cts(balance_tolerance) && $best ne "" ? "delayed by $best" : "kept"}]]
 }
 foreach net [$block getNets] {
   if {[string match *_delayed* [$net getName]]} {
@@ -480,7 +436,9 @@ detailed_placement
 # The port budgets count from the mean arrival of all registers, so a
 # register on a port path must be clocked near that mean. A leaf whose port
 # registers come early gets a clock delay cell in front of it, as the taps
-# did. A late one is left, since no stage can be taken out of its way.
+# did, within the latest pin of the tree. A late one is left, since no stage
+# can be taken out of its way. The leaves of a macro's capture registers are
+# left too, since they must stay ahead of the macro's clock pins.
 estimate_parasitics -placement
 set all_registers {}
 foreach pin [all_registers -clock_pins] {
@@ -488,7 +446,7 @@ foreach pin [all_registers -clock_pins] {
     lappend all_registers $pin
   }
 }
-set mean [mean_arrival $all_registers]
+lassign [arrivals $all_registers] mean latest_pin
 set port_leaves [dict create]
 foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only] \
     [get_fanin -to [all_outputs] -startpoints_only]] {
@@ -503,10 +461,12 @@ foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only] \
 }
 set delayed 0
 dict for {leaf pins} $port_leaves {
-  set lag [expr {$mean - [mean_arrival $pins]}]
-  set master [nearest_delay $lag]
+  lassign [arrivals $pins] leaf_mean leaf_latest
+  set lag [expr {$mean - $leaf_mean}]
+  set master [nearest_delay $lag [expr {$latest_pin - $leaf_latest}]]
   set inst [$block findInst $leaf]
-  if {$lag > $cts(port_tolerance) && $master ne "" && $inst ne "NULL" && [[$inst getMaster] getName] eq $cts(level_buffer)} {
+  if {$lag > $cts(port_tolerance) && $master ne "" && $inst ne "NULL" && [[$inst getMaster] getName] eq $cts(level_buffer)
+      && ![string match *_clock_leaf_* $leaf]} {
     set box [$inst getBBox]
     insert_buffer -buffer_cell $master -load_pins [get_pins $leaf/A] \
       -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name ${leaf}_delay -net_name ${leaf}_delayed
@@ -531,7 +491,7 @@ foreach inst [$block getInsts] {
     incr clock_cells
   }
 }
-puts [format "Clock trees: H-tree roots at (%.1f, %.1f), %d taps, %d clock cells" $root_x $centre_y [llength $taps] $clock_cells]
+puts [format "Clock trees: %d roots and %d arms at (%.1f, %.1f), %d taps and macro branches, %d clock cells" $roots [llength $arms] $pin_x $foot_y [llength $taps] $clock_cells]
 
 # Scan enable and test mode trees
 # Both are constants under the constraints, so the timer sees no slew on
@@ -549,7 +509,7 @@ read_sdc constraints/burwell_vd.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $cts(setup_margin)
+repair_failing_setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)
 detailed_placement
 check_placement -verbose

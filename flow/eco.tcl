@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_failing_setup -setup_margin $route(eco_setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin)
 
 # Hold buffers can land far from their loads, so slew and load are repaired
@@ -76,5 +76,6 @@ dict for {name net} $changed {
 puts "ECO: [dict size $changed] nets to route again"
 global_route -end_incremental
 route_and_repair_antennas $reports
+report_design_area
 write_db $::env(BUILD)/eco.odb
 write_def $::env(BUILD)/eco.def

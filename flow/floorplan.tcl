@@ -162,7 +162,7 @@ foreach inst $band_macros {
 }
 set least_width [expr {$row_width + 5 * $channel}]
 set least_height [expr {2 * ($channel + $row_height_macros) + $band_height}]
-set row_area [expr {$cell_area * $floorplan(area_growth) / $floorplan(utilization)}]
+set row_area [expr {$floorplan(routed_area) / $floorplan(utilization)}]
 
 proc free_area {core_height} {
   global floorplan least_width
@@ -361,6 +361,6 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
 }
 puts [format "Rows: %.0f um2, %.1f%% planned utilization after growth" $row_area \
-  [expr {100.0 * $cell_area * $floorplan(area_growth) / $row_area}]]
+  [expr {100.0 * $floorplan(routed_area) / $row_area}]]
 write_db $::env(BUILD)/floorplan.odb
 write_def $::env(BUILD)/floorplan.def

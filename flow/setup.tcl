@@ -43,3 +43,11 @@ source $platform/setRC.tcl
 
 source flow/dont_use.tcl
 set_dont_use $dont_use_cells
+
+# Setup repair of failing paths, which the tool layer may narrow further
+proc repair_failing_setup {args} {
+  repair_timing -setup {*}$args
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}

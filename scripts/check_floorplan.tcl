@@ -224,12 +224,13 @@ result [expr {$soft >= 14}] keepouts/channel_mouths "$soft soft blockages"
 
 # Utilization of the area that macros and halos leave
 # The rows cover exactly that area. At placement the tree, hold repair and
-# the routed repair are still to come, which added 10 to 20% of cell area in
+# the routed repair are still to come, which added 5 to 6% of cell area in
 # the routed runs, so the placed design may sit up to 9 points below the
-# target, and a routed one up to 5.
+# target. A routed one must be within a point of it.
 set utilization [expr {$cell_area / $row_area}]
-set below [expr {[file tail $database] eq "place.odb" ? 0.09 : 0.05}]
-result [expr {$utilization >= $floorplan(utilization) - $below && $utilization <= $floorplan(utilization) + 0.02}] \
+set routed [expr {[file tail $database] ni {place.odb cts.odb}}]
+set below [expr {$routed ? 0.01 : 0.09}]
+result [expr {$utilization >= $floorplan(utilization) - $below && $utilization <= $floorplan(utilization) + 0.01}] \
   utilization [format "%.1f%% (%d cells, %.0f um2 on %.0f um2 of rows; target %.0f%%)" \
   [expr {100 * $utilization}] $cells $cell_area $row_area [expr {100 * $floorplan(utilization)}]]
 
@@ -664,7 +665,14 @@ for {set chain 0} {$chain < $scan(core_chains) + 1} {incr chain} {
   }
   lappend lengths $length
 }
-set off_chain [expr {[dict size $scan_flops] - [dict size $on_chain]}]
+# Spare flops that a functional change put to use are on the chains too,
+# so only the others are counted off.
+set off_chain 0
+dict for {name inst} $scan_flops {
+  if {![dict exists $on_chain $name]} {
+    incr off_chain
+  }
+}
 if {$off_chain != 0} {
   lappend bad "$off_chain scan flops on no chain"
 }

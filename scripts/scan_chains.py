@@ -50,6 +50,10 @@ def main():
 
     scan_flops = {name for name, (master, _) in instances.items()
                   if SCAN_FLOP.match(master) and not name.startswith(args.spare_prefix)}
+    # A spare flop that a functional change put to use joins a chain. The
+    # free ones have their scan input tied and are never reached.
+    spare_flops = {name for name, (master, _) in instances.items()
+                   if SCAN_FLOP.match(master) and name.startswith(args.spare_prefix)}
 
     # Next stop on a chain net: a flop's SCD or a scan output port,
     # through repeaters, with the inversions on the way
@@ -67,7 +71,7 @@ def main():
                 stops.append(("port", int(port.group(1)), inversions))
             for name, pin in loads[net]:
                 master, pins = instances[name]
-                if pin == "SCD" and name in scan_flops:
+                if pin == "SCD" and (name in scan_flops or name in spare_flops):
                     stops.append(("flop", name, inversions))
                 elif pin == "A" and REPEATER.match(master):
                     inverted = 1 if INVERTER.search(master) else 0
@@ -117,7 +121,8 @@ def main():
         print(f"scan chains: chain {chain}: {length} flops" + (f" ({problem})" if problem else ""))
 
     off_chain = len(scan_flops - on_chain)
-    print(f"scan chains: {len(on_chain)} of {len(scan_flops)} scan flops on chains")
+    print(f"scan chains: {len(on_chain & scan_flops)} of {len(scan_flops)} scan flops on chains, "
+          f"and {len(on_chain & spare_flops)} spare flops in use")
     if off_chain:
         failures.append(f"{off_chain} scan flops on no chain")
 
