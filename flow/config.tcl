@@ -84,9 +84,12 @@ set scan(synchronizer_first_stages) {*_sync.stage\\\[0\\\]*}
 # The first pass spreads the ACS units at their own fill of the columns plus
 # the first margin. The second caps the array at that fill plus the second
 # margin, which leaves room for the monitor's tree and the broadcast buffers.
+# At a margin of 0.10 the repairs then packed the south of the middle columns
+# until the global route overflowed there (11 tracks in route-6); at 0.05 the
+# rest of the logic keeps to the front and back ends, and 2 tracks remain.
 set place(density) 0.50
 set place(column_density_margin) 0.04
-set place(array_density_margin) 0.10
+set place(array_density_margin) 0.05
 set place(signal_layers) met1-met4
 set place(clock_layers) met3-met4
 set place(tie_master) sky130_fd_sc_hd__conb_1

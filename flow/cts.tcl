@@ -505,7 +505,7 @@ repair_design
 # Port budgets count from the mean arrival of the tree, so the constraints
 # are read again now that the clocks are propagated.
 set ::clock_tree_built 1
-read_sdc constraints/burwell_vd.func.sdc
+read_sdc $constraints/burwell_vd.func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design

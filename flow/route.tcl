@@ -56,7 +56,7 @@ report_worst_slack -min
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-read_sdc constraints/burwell_vd.func.sdc
+read_sdc $constraints/burwell_vd.func.sdc
 set_propagated_clock [all_clocks]
 repair_failing_setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $route(hold_margin)

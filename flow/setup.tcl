@@ -33,10 +33,15 @@ if {$previous eq "synth"} {
 }
 
 # Constraints
-# The flow times the functional mode. Chain paths into the scan inputs of the
+# CONSTRAINTS names the folder of a revision whose constraints differ. The
+# flow times the functional mode. Chain paths into the scan inputs of the
 # flops are timed there too, since their checks do not depend on scan_en, so
 # hold repair covers shift as well. Sign-off times the shift mode by its own SDC.
-read_sdc constraints/burwell_vd.func.sdc
+set constraints constraints
+if {[info exists ::env(CONSTRAINTS)]} {
+  set constraints $::env(CONSTRAINTS)
+}
+read_sdc $constraints/burwell_vd.func.sdc
 
 # Parasitics estimate
 source $platform/setRC.tcl

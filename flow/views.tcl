@@ -5,6 +5,14 @@
 # too, which hides hold at the next level.
 set build $::env(BUILD)
 set corner $::env(CORNER)
+set constraints constraints
+if {[info exists ::env(CONSTRAINTS)]} {
+  set constraints $::env(CONSTRAINTS)
+}
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
 set views $build/views
@@ -27,11 +35,21 @@ foreach master $sram_masters {
 }
 read_db $build/final.odb
 
+# Shift mode
+# Its constraints are written in a session of their own, with no timing model.
+if {$mode eq "shift"} {
+  set clock_tree_built 1
+  read_sdc $constraints/burwell_vd.shift.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc $views/burwell_vd_shift.sdc
+  exit
+}
+
 # Constraints
 # The port budgets follow the tree. The driving cells of the SDC are taken
 # off, since a timing model would count them into every arc from an input.
 set clock_tree_built 1
-read_sdc constraints/burwell_vd.func.sdc
+read_sdc $constraints/burwell_vd.func.sdc
 set_propagated_clock [all_clocks]
 set_drive 0 [all_inputs]
 
@@ -44,5 +62,5 @@ write_timing_model -library_name burwell_vd_$corner $views/burwell_vd_$corner.li
 if {$corner eq "typical"} {
   write_verilog $views/burwell_vd.v
   write_abstract_lef -bloat_occupied_layers $views/burwell_vd.lef
-  write_sdc $views/burwell_vd.sdc
+  write_sdc $views/burwell_vd_func.sdc
 }
