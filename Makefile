@@ -2,10 +2,11 @@
 
 BUILD ?= build/flow
 THREADS ?= 8
+CONSTRAINTS ?= constraints
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-export BUILD THREADS PDK_ROOT FLOW_HOME
+export BUILD THREADS PDK_ROOT FLOW_HOME CONSTRAINTS
 
 include tools/tools.mk
 
@@ -122,7 +123,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.inputs
 
 # Layout stages
 # Each stage reads the database of the one before and writes its own .odb and .def.
-LAYOUT_COMMON = flow/setup.tcl flow/config.tcl flow/dont_use.tcl constraints/burwell_vd.func.sdc $(SRAM_LIBS) $(LAYOUT_INPUTS)
+LAYOUT_COMMON = flow/setup.tcl flow/config.tcl flow/dont_use.tcl $(CONSTRAINTS)/burwell_vd.func.sdc $(SRAM_LIBS) $(LAYOUT_INPUTS)
 floorplan_inputs = flow/floorplan.tcl $(wildcard flow/pdn.tcl flow/scan_insert.tcl) $(BUILD)/synth.v
 place_inputs = flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(BUILD)/floorplan.odb
 cts_inputs = flow/cts.tcl flow/macro_leaves.tcl $(BUILD)/place.odb
@@ -197,15 +198,71 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py $(SRAM_LEFS)
 VIEW_CORNERS = slow typical fast
 VIEWS = $(BUILD)/views
 
-views: $(BUILD)/final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP).gds
 
-$(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl constraints/burwell_vd.func.sdc
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl $(CONSTRAINTS)/burwell_vd.func.sdc
 	@mkdir -p $(@D)
 	CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -n 20 $(VIEWS)/$*.log; exit 1; }
 
-signoff: views
-	signoff run $(CONFIG) --out build/signoff; status=$$?; \
+$(VIEWS)/$(TOP)_shift.sdc: $(BUILD)/final.odb flow/views.tcl $(CONSTRAINTS)/burwell_vd.shift.sdc
+	@mkdir -p $(@D)
+	CORNER=typical MODE=shift $(LAYOUT) flow/views.tcl > $(VIEWS)/shift.log 2>&1 || { tail -n 20 $(VIEWS)/shift.log; exit 1; }
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Functional changes
+# Each change is a layout stage on the routed database of the revision before
+# it, in a folder of its own, built by a make of its own with BUILD there and
+# ECO naming the change. flow/final.tcl then fills, checks and extracts it as
+# in the base, and the GDS rule streams it.
+include eco/eco.mk
+
+ECO_START_eco1 = $(BUILD)/final.odb
+ECO_START_eco2 = build/eco1/final.odb
+ECO_CONSTRAINTS_eco1 = constraints
+ECO_CONSTRAINTS_eco2 = build/eco2/src/constraints
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=build/$(1) ECO=$(1) START=$(ECO_START_$(1)) CONSTRAINTS=$(ECO_CONSTRAINTS_$(1))
+
+.PHONY: eco1 eco2 $(foreach revision,eco1 eco2,$(revision)-views $(revision)-checks)
+
+eco1: final
+eco2: eco1 eco2-src
+eco1 eco2:
+	$(call ECO_MAKE,$@) build/$@/final.gds
+
+$(foreach revision,eco1 eco2,$(revision)-views): %-views: %
+	$(call ECO_MAKE,$*) views
+
+$(foreach revision,eco1 eco2,$(revision)-checks): %-checks: %
+	$(call ECO_MAKE,$*) CHECKS=build/$*/checks CHECK_STAGE=final own-checks
+
+ifdef ECO
+$(BUILD)/eco.inputs: flow/$(ECO).tcl flow/eco_count.tcl flow/detailed_route.tcl $(LAYOUT_COMMON) $(START) FORCE
+	$(call hash_inputs,$(ECO) START=$(START) THREADS=$(THREADS))
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	START=$(START) $(LAYOUT) flow/$(ECO).tcl > $(BUILD)/eco.log 2>&1 || { tail -n 30 $(BUILD)/eco.log; exit 1; }
+	@grep '^ECO count: ' $(BUILD)/eco.log
+endif
+
+# Sign-off of every revision
+# The three runs go side by side, each in a folder of its own, and then our
+# own checks of each layout.
+SIGNOFF_JOBS ?= 4
+
+signoff: views eco1-views eco2-views eco1-src eco2-src eco1-synth eco2-synth
+	@status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/base > build/signoff-base.log 2>&1 & base=$$!; \
+	signoff run $(CONFIG) -D rev=eco1 -D flow=build/eco1 -j $(SIGNOFF_JOBS) --out build/signoff/eco1 > build/signoff-eco1.log 2>&1 & eco1=$$!; \
+	signoff run $(CONFIG) -D rev=eco2 -D flow=build/eco2 -D constraints=$(ECO_CONSTRAINTS_eco2) -j $(SIGNOFF_JOBS) --out build/signoff/eco2 > build/signoff-eco2.log 2>&1 & eco2=$$!; \
+	for revision in base eco1 eco2; do \
+		eval wait \$$$$revision || status=1; \
+		echo "== sign-off of $$revision"; grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' build/signoff-$$revision.log; \
+	done; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	exit $$status
 
 # Own checks of a layout

@@ -1,6 +1,7 @@
-include = ["signoff/burwell_vd.limits.toml", "signoff/burwell_vd.power.toml"]
+# Revisions: -D rev=eco1 or -D rev=eco2 judges a functional change, whose
+# design, files and frozen start stand in a file of its own.
+include = ["signoff/burwell_vd.limits.toml", "signoff/burwell_vd.power.toml", "signoff/burwell_vd.$rev.toml"]
 name = "burwell_vd-$rev"
-design = "design.json"
 
 [vars]
 rev = "base"
@@ -8,20 +9,17 @@ rev = "base"
 # and -D flow=FOLDER a layout built in another folder.
 layout = "final"
 flow = "build/flow"
-
-[files]
-synth = "$flow/synth.v"
-def = "$flow/$layout.def"
-gds = "$flow/final.gds"
+# The constraints' folder; the sticky-bit revision reads its patched copy.
+constraints = "constraints"
 
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/burwell_vd.func.sdc"]
+sdc = ["$constraints/burwell_vd.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/burwell_vd.shift.sdc"]
+sdc = ["$constraints/burwell_vd.shift.sdc"]
 
 # Macros
 # The layout reads copies of the SRAM LEFs that give each input pin an
@@ -88,9 +86,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
-
-# The erasure input waits for the first functional change.
-[[allow]]
-what = "unread_input"
-names = ["in_erase"]
-reason = "the base revision does not read the erasure mark; the first functional change adds it"

@@ -1,0 +1,513 @@
+# Erasures, the first functional change, on the routed base of burwell_vd
+
+# Start database
+# START names the routed database that the change starts from. The change
+# writes eco.odb, and flow/final.tcl then fills, checks and extracts it.
+set build $::env(BUILD)
+if {![info exists ::env(START)] || ![file exists $::env(START)]} {
+  error "START names no start database"
+}
+file mkdir $build
+file delete -force $build/eco.odb $build/eco.def $build/start.odb
+file link -symbolic $build/start.odb [file normalize $::env(START)]
+
+set clock_tree_built 1
+set previous start
+source flow/setup.tcl
+source flow/config.tcl
+source flow/detailed_route.tcl
+source flow/eco_count.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set reports $build/reports/eco
+file mkdir $reports
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
+set_placement_padding -masters $place(tie_master) -left 1 -right 1
+set start_instances [eco_instances $block]
+
+# Extracted wires
+# The timer takes each corner's extraction through SPEF, as in the base.
+proc extract_both_corners {prefix} {
+  global final
+  foreach {scene rc} {slow max fast min} {
+    extract_parasitics -ext_model_file $final(rc_$rc)
+    write_spef ${prefix}_$scene.spef
+    read_spef -corner $scene ${prefix}_$scene.spef
+  }
+}
+
+# Nets and the pins on them
+# A net is routed again when it gains or loses a pin, or when a cell on it
+# moves or changes its master. Each net gets a signature of its pins, their
+# cells' masters and places.
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc touched_nets {block before} {
+  set touched {}
+  dict for {name pins} [net_signatures $block] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend touched [$block findNet $name]
+    }
+  }
+  return $touched
+}
+
+# Only new and resized cells move, and the cells that the change names
+# (relocated): the others are locked around the legalization.
+proc place_changed_cells {block start relocated} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED" && $name ni $relocated} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc route_touched_nets {block before reports} {
+  set touched [touched_nets $block $before]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: [llength $touched] nets to route again"
+  global_route -end_incremental
+  route_and_repair_antennas $reports
+  return $touched
+}
+
+remove_fillers
+set before [net_signatures $block]
+global_route -start_incremental
+
+# Registers of the valid pipeline
+# Registers are found by their names from synthesis, whose suffix ($_DFF_...)
+# is dropped, and whose bus brackets the database escapes.
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![$inst isBlock]} {
+    regsub {\$.*$} [plain [$inst getName]] {} register
+    dict lappend registers $register $inst
+  }
+}
+
+proc register {name} {
+  global registers
+  if {![dict exists $registers $name] || [llength [dict get $registers $name]] != 1} {
+    error "no single register $name in the start database"
+  }
+  return [lindex [dict get $registers $name] 0]
+}
+
+# Each erase register stands beside the valid register that it follows.
+set erase_stages {
+  input_valid                    input_erase
+  u_symbol_metric.stage1_valid   u_symbol_metric.stage1_erase
+  u_symbol_metric.sm_valid       u_symbol_metric.sm_erase
+  u_branch_metric.stage_valid[1] u_branch_metric.stage_erase[1]
+  u_branch_metric.stage_valid[2] u_branch_metric.stage_erase[2]
+  u_branch_metric.stage_valid[3] u_branch_metric.stage_erase[3]
+  u_branch_metric.stage_valid[4] u_branch_metric.stage_erase[4]
+}
+
+set metric_registers {}
+dict for {name insts} $registers {
+  if {[string match {u_branch_metric.stage5_metric\[*\]} $name]} {
+    lappend metric_registers {*}$insts
+  }
+}
+if {[llength $metric_registers] != 64} {
+  error "[llength $metric_registers] stage 5 metric registers, not 64"
+}
+
+# Spare cells
+# A spare is free while every input but its clock is on a tie net of its
+# group.
+set spare_group branch_metric
+set spare_prefix $scan(spare_prefix)${spare_group}_
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp "^${spare_prefix}\\d+\$" [$inst getName]]} {
+    continue
+  }
+  set free 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK"
+        && ($net eq "NULL" || ![string match ${spare_prefix}low_* [$net getName]])} {
+      set free 0
+    }
+  }
+  if {$free} {
+    dict lappend spares [[$inst getMaster] getName] $inst
+  }
+}
+dict for {master insts} $spares {
+  puts "Free spares of $spare_group: [llength $insts] $master"
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Spares are taken by kind, a master without its drive strength (such as
+# sky130_fd_sc_hd__inv), and the nearest free one to a point is used first.
+set used_spares {}
+proc free_spares {kind} {
+  global spares
+  set free {}
+  dict for {master pool} $spares {
+    if {[string match ${kind}_* $master]} {
+      lappend free {*}$pool
+    }
+  }
+  return $free
+}
+
+proc use_spare {inst} {
+  global spares used_spares
+  set master [[$inst getMaster] getName]
+  dict set spares $master [lsearch -all -inline -not -exact [dict get $spares $master] $inst]
+  lappend used_spares $inst
+}
+
+proc take_spare {kind point} {
+  set best ""
+  foreach inst [free_spares $kind] {
+    if {$best eq "" || [distance [centre $inst] $point] < [distance [centre $best] $point]} {
+      set best $inst
+    }
+  }
+  if {$best eq ""} {
+    error "no free spare $kind left"
+  }
+  use_spare $best
+  return $best
+}
+
+proc kind {master} {
+  regsub {_[0-9]+$} $master {} kind
+  return $kind
+}
+
+# Spare gates and their tie nets are dont_touch, which keeps their pins from
+# being moved, so the flag is lifted around each change. The gates keep it
+# once in use, like every spare gate.
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $pin"
+  }
+  set held {}
+  foreach object [list $inst [$iterm getNet] $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
+}
+
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Scan successor
+# The scan input fed by a register's output, through buffers only, is the
+# next stop of its chain.
+proc is_buffer {inst} {
+  return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_} [[$inst getMaster] getName]]
+}
+
+proc scan_successor {register} {
+  set frontier [list [[$register findITerm Q] getNet]]
+  set found {}
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found $iterm
+      } elseif {[is_buffer $inst]} {
+        lappend frontier [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[plain [$register getName]]: [llength $found] scan inputs follow it, not one"
+  }
+  return [lindex $found 0]
+}
+
+# Erase input
+# The base leaves in_erase unread. If the port already drives a buffer, the
+# first erase register takes its output.
+set in_erase [[$block findBTerm in_erase] getNet]
+if {$in_erase eq "NULL"} {
+  set in_erase [odb::dbNet_create $block in_erase]
+  [$block findBTerm in_erase] connect $in_erase
+}
+set data $in_erase
+foreach iterm [$in_erase getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [is_buffer $inst]} {
+    set data [[$inst findITerm X] getNet]
+    if {$data eq "NULL"} {
+      set data [odb::dbNet_create $block in_erase_buffered]
+      [$inst findITerm X] connect $data
+    }
+  }
+}
+set port_buffered [expr {$data ne $in_erase}]
+
+# Erase pipeline
+# Each erase register is a spare flop of the kind of its valid register
+# (sdfrtp), on the same clock leaf, reset and scan enable, and joins the scan
+# chain right after it. The spares stand some 350 um from the valid
+# registers, and a leaf stretched that far came 0.1 ns later with three times
+# the slew at every register on it. So each erase register is moved onto its
+# valid register and legalized beside it, which counts as a move.
+set erase_registers {}
+foreach {valid_name erase_name} $erase_stages {
+  set valid [register $valid_name]
+  set erase [take_spare [kind [[$valid getMaster] getName]] [centre $valid]]
+  connect $erase D $data
+  foreach pin {CLK RESET_B SCE} {
+    connect $erase $pin [[$valid findITerm $pin] getNet]
+  }
+  set successor [scan_successor $valid]
+  set output [odb::dbNet_create $block [escaped $erase_name]]
+  connect $erase SCD [$successor getNet]
+  $successor disconnect
+  $successor connect $output
+  connect $erase Q $output
+  $erase setLocation {*}[$valid getLocation]
+  lappend erase_registers $erase
+  puts [format "%-32s %s (%s) beside %s, scan before %s" $erase_name [$erase getName] [[$erase getMaster] getName] \
+    [plain [$valid getName]] [plain [[$successor getInst] getName]]]
+  set data $output
+}
+set erase_last $data
+
+# Port buffer
+# Every input port drives a buffer at the pin, as in_valid does.
+if {!$port_buffered} {
+  set port_buffer ""
+  foreach iterm [[[$block findBTerm in_valid] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+      set port_buffer [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {$port_buffer eq ""} {
+    error "in_valid drives no port buffer"
+  }
+  set pin_box [[$block findBTerm in_erase] getBBox]
+  set core [$block getCoreArea]
+  insert_buffer -buffer_cell $port_buffer -net [get_nets [$in_erase getName]] \
+    -location [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$pin_box yMin]]] \
+    -buffer_name in_erase_buffer -net_name in_erase_buffered
+}
+
+# Zeroed metrics
+# Each stage 5 metric bit takes its stage 4 bit through a spare AND gate,
+# whose other input is the inverted erase flag. The nearest pairs of
+# register and gate are joined first.
+set free_gates [free_spares sky130_fd_sc_hd__and2]
+if {[llength $free_gates] < [llength $metric_registers]} {
+  error "[llength $free_gates] free spare AND gates for [llength $metric_registers] metric registers"
+}
+set pairs {}
+foreach register $metric_registers {
+  foreach gate $free_gates {
+    lappend pairs [list [distance [centre $register] [centre $gate]] $register $gate]
+  }
+}
+set gate_of [dict create]
+set taken [dict create]
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair length register gate
+  if {[dict exists $gate_of $register] || [dict exists $taken $gate]} {
+    continue
+  }
+  dict set gate_of $register $gate
+  dict set taken $gate 1
+}
+set gates {}
+foreach register $metric_registers {
+  set gate [dict get $gate_of $register]
+  use_spare $gate
+  regsub {\$.*$} [$register getName] {} bit
+  set metric [odb::dbNet_create $block [string map {stage5_metric stage5_next} $bit]]
+  connect $gate A [[$register findITerm D] getNet]
+  connect $gate X $metric
+  connect $register D $metric
+  lappend gates $gate
+}
+
+# Inverted erase flag
+# Spare inverters drive the gates in groups of up to 16, each inverter
+# nearest to the middle of its group.
+set keep_fanout 16
+set keyed [lmap gate $gates {list [lindex [centre $gate] 0] $gate}]
+set gates [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+set groups [expr {([llength $gates] + $keep_fanout - 1) / $keep_fanout}]
+for {set group 0} {$group < $groups} {incr group} {
+  set members [lrange $gates [expr {$group * [llength $gates] / $groups}] [expr {($group + 1) * [llength $gates] / $groups - 1}]]
+  set x 0
+  set y 0
+  foreach gate $members {
+    lassign [centre $gate] gate_x gate_y
+    incr x $gate_x
+    incr y $gate_y
+  }
+  set inverter [take_spare sky130_fd_sc_hd__inv [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]]
+  set keep [odb::dbNet_create $block u_branch_metric.keep_metric_$group]
+  connect $inverter A $erase_last
+  connect $inverter Y $keep
+  foreach gate $members {
+    connect $gate B $keep
+  }
+}
+puts "Spares used: [llength $used_spares]"
+
+# First route
+set relocated [lmap inst $erase_registers {$inst getName}]
+place_changed_cells $block $start_instances $relocated
+check_placement -verbose
+file mkdir $reports/connect
+set touched [route_touched_nets $block $before $reports/connect]
+
+# Repairs on extracted wires
+# Design and hold repair may change only the nets that the change touched,
+# and of the cells only the spares in use and the new ones. Everything else
+# is dont_touch for the while, so that they buffer the new paths rather than
+# resize cells of the base. Paths of the base that the new wires slow through
+# coupling can miss setup by a few picoseconds, and only then is setup
+# repaired across the design, by sizing in place. Each round is routed and
+# extracted again.
+set repair_rounds 3
+set open_nets [dict create]
+foreach net $touched {
+  dict set open_nets [$net getName] 1
+}
+for {set round 1} {1} {incr round} {
+  extract_both_corners $reports/extracted
+  set setup_slack [worst_slack -max]
+  set hold_slack [worst_slack -min]
+  puts [format "ECO round %d: setup slack %.3f ns, hold slack %.3f ns" $round $setup_slack $hold_slack]
+  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0} {
+    break
+  }
+  if {$round > $repair_rounds} {
+    puts "ECO: timing still missed after $repair_rounds rounds of repair"
+    break
+  }
+
+  set eco_cells [dict create]
+  foreach inst $used_spares {
+    dict set eco_cells [$inst getName] 1
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_instances [$inst getName]]} {
+      dict set eco_cells [$inst getName] 1
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && ![dict exists $open_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch] && ![dict exists $eco_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  puts "ECO round $round: [dict size $open_nets] nets and [dict size $eco_cells] cells open to repair"
+
+  set before [net_signatures $block]
+  global_route -start_incremental
+  repair_design
+  repair_timing -hold -hold_margin $route(hold_margin) -skip_cell_moves
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  if {$setup_slack < 0} {
+    repair_failing_setup -setup_margin 0 -skip_cell_moves
+  }
+  place_changed_cells $block $start_instances {}
+  check_placement -verbose
+  file mkdir $reports/round_$round
+  foreach net [route_touched_nets $block $before $reports/round_$round] {
+    dict set open_nets [$net getName] 1
+  }
+}
+
+# Erase paths on the last extraction
+set erase_net [get_nets [$erase_last getName]]
+report_checks -path_delay max -from [get_ports in_erase] -fields {slew cap fanout} > $reports/erase_input.rpt
+report_checks -path_delay max -through $erase_net -group_path_count 5 -fields {slew cap fanout} > $reports/erase_setup.rpt
+report_checks -path_delay min -through $erase_net -group_path_count 5 -fields {slew cap fanout} > $reports/erase_hold.rpt
+
+# Count and hand-over
+# The change's own cells take its name, so that sign-off can tell them from
+# the cells of the base.
+set added [eco_count $start_instances $block $eco_move_limit $build/reports/eco_count.txt]
+set added [lmap entry $added {
+  [$block findInst [lindex $entry 0]] rename eco1_[lindex $entry 0]
+  lreplace $entry 0 0 eco1_[lindex $entry 0]
+}]
+set cells [open $build/reports/eco_cells.txt w]
+puts $cells "# cell kind master"
+foreach inst $used_spares {
+  puts $cells "[$inst getName] spare [[$inst getMaster] getName]"
+}
+foreach entry $added {
+  puts $cells "[lindex $entry 0] added [lindex $entry 1]"
+}
+close $cells
+puts "ECO cells: [llength $used_spares] spares used, [llength $added] cells added"
+write_db $build/eco.odb
+write_def $build/eco.def
