@@ -5,6 +5,8 @@ SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
 LAYOUT_INPUTS = $(LAYOUT_HOOKS)
+export ECO_HOOKS = tools/eco_hooks.tcl
+ECO_INPUTS = $(ECO_HOOKS)
 EQUIVALENCE = tools/equiv.sh
 
 # RTL checks and simulation
