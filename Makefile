@@ -223,12 +223,16 @@ ECO_START_eco1 = $(BUILD)/final.odb
 ECO_START_eco2 = build/eco1/final.odb
 ECO_CONSTRAINTS_eco1 = constraints
 ECO_CONSTRAINTS_eco2 = build/eco2/src/constraints
+# The sticky-bit change copies its cones from the synthesized netlist of its
+# RTL. The netlist goes by its full path, because in the change's own make,
+# whose BUILD is build/eco2, build/eco2/synth.v names the base's synthesis.
+ECO_NETLIST_eco2 = $(abspath build/eco2/synth.v)
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=build/$(1) ECO=$(1) START=$(ECO_START_$(1)) CONSTRAINTS=$(ECO_CONSTRAINTS_$(1))
 
 .PHONY: eco1 eco2 $(foreach revision,eco1 eco2,$(revision)-views $(revision)-checks)
 
 eco1: final
-eco2: eco1 eco2-src
+eco2: eco1 eco2-src eco2-synth
 eco1 eco2:
 	$(call ECO_MAKE,$@) build/$@/final.gds
 
@@ -239,7 +243,7 @@ $(foreach revision,eco1 eco2,$(revision)-checks): %-checks: %
 	$(call ECO_MAKE,$*) CHECKS=build/$*/checks CHECK_STAGE=final own-checks
 
 ifdef ECO
-$(BUILD)/eco.inputs: flow/$(ECO).tcl flow/eco_count.tcl flow/detailed_route.tcl $(LAYOUT_COMMON) $(START) FORCE
+$(BUILD)/eco.inputs: flow/$(ECO).tcl flow/eco_count.tcl flow/detailed_route.tcl $(LAYOUT_COMMON) $(ECO_INPUTS) $(START) $(ECO_NETLIST_$(ECO)) FORCE
 	$(call hash_inputs,$(ECO) START=$(START) THREADS=$(THREADS))
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	START=$(START) $(LAYOUT) flow/$(ECO).tcl > $(BUILD)/eco.log 2>&1 || { tail -n 30 $(BUILD)/eco.log; exit 1; }

@@ -706,7 +706,7 @@ down the central gap to the band. Every flop is five cells below the pin:
      - 0.45 to 0.55 ns
    * - Clock gate copy, or ungated leaf
      - ``sdlclkp_4``, ``clkbuf_16``
-     - up to 60 fF, 100 fF
+     - up to 40 fF, 100 fF
      - 0.5 to 0.6 ns
 
 Each level is cut into groups by load (pin capacitance plus the wire

@@ -114,11 +114,11 @@ set place(spare_groups) {
 # leaf buffer. A stage at the slow corner takes 0.3 ns plus about 1.5 ns per
 # pF of load, so each level is cut into groups by load (pins at the slow
 # corner plus the wire estimated at the clock layer's 0.215 fF/um) rather
-# than by count. A gate copy (sdlclkp_4) gave 0.36 ns of slew at the slow
-# corner and 85 ps at the typical one into 75 fF, so 60 fF keeps the clock
-# pins well inside 150 ps; a clkbuf_16 leaf takes 100 fF (about 0.2 ns at
-# the slow corner), and the levels above it 220 fF, where the slew into the
-# next buffer stays near 0.35 ns. An arm drives up to 300 fF, most of it
+# than by count. A gate copy (sdlclkp_4) into 52 fF gave 0.27 ns of slew at
+# the slow corner and 175 ps at the typical one (signoff-3, against the
+# limit of 150 ps), so a copy takes 40 fF; a clkbuf_16 leaf takes 100 fF
+# (0.14 ns at the slow corner into 73 fF), and the levels above it 220 fF,
+# where the slew into the next buffer stays near 0.35 ns. An arm drives up to 300 fF, most of it
 # the wire out from the foot, and a root 150 fF of arms beside it.
 set cts(port_buffer) sky130_fd_sc_hd__buf_4
 set cts(root_buffer) sky130_fd_sc_hd__clkbuf_16
@@ -127,7 +127,7 @@ set cts(macro_delay) sky130_fd_sc_hd__clkdlybuf4s25_2
 set cts(gate_masters) {sky130_fd_sc_hd__sdlclkp_2}
 set cts(gate_master) sky130_fd_sc_hd__sdlclkp_4
 set cts(wire_cap) 0.000215
-set cts(gate_load) 0.060
+set cts(gate_load) 0.040
 set cts(leaf_load) 0.100
 set cts(level_load) 0.220
 set cts(tap_load) 0.220

@@ -249,34 +249,9 @@ proc escaped {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
-# Scan successor
-# The scan input fed by a register's output, through buffers only, is the
-# next stop of its chain.
+# Repeaters
 proc is_buffer {inst} {
   return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_} [[$inst getMaster] getName]]
-}
-
-proc scan_successor {register} {
-  set frontier [list [[$register findITerm Q] getNet]]
-  set found {}
-  while {[llength $frontier]} {
-    set frontier [lassign $frontier net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        lappend found $iterm
-      } elseif {[is_buffer $inst]} {
-        lappend frontier [[$inst findITerm X] getNet]
-      }
-    }
-  }
-  if {[llength $found] != 1} {
-    error "[plain [$register getName]]: [llength $found] scan inputs follow it, not one"
-  }
-  return [lindex $found 0]
 }
 
 # Erase input
@@ -302,29 +277,26 @@ set port_buffered [expr {$data ne $in_erase}]
 
 # Erase pipeline
 # Each erase register is a spare flop of the kind of its valid register
-# (sdfrtp), on the same clock leaf, reset and scan enable, and joins the scan
-# chain right after it. The spares stand some 350 um from the valid
-# registers, and a leaf stretched that far came 0.1 ns later with three times
-# the slew at every register on it. So each erase register is moved onto its
-# valid register and legalized beside it, which counts as a move.
+# (sdfrtp), on the valid register's reset and scan enable, and joins the scan
+# chain right ahead of it. The spare keeps its place and the clock leaf that
+# the base gave it, so the clock tree stays as it is.
 set erase_registers {}
 foreach {valid_name erase_name} $erase_stages {
   set valid [register $valid_name]
   set erase [take_spare [kind [[$valid getMaster] getName]] [centre $valid]]
   connect $erase D $data
-  foreach pin {CLK RESET_B SCE} {
+  foreach pin {RESET_B SCE} {
     connect $erase $pin [[$valid findITerm $pin] getNet]
   }
-  set successor [scan_successor $valid]
+  set scan_in [[$valid findITerm SCD] getNet]
   set output [odb::dbNet_create $block [escaped $erase_name]]
-  connect $erase SCD [$successor getNet]
-  $successor disconnect
-  $successor connect $output
+  connect $erase SCD $scan_in
   connect $erase Q $output
-  $erase setLocation {*}[$valid getLocation]
+  [$valid findITerm SCD] disconnect
+  [$valid findITerm SCD] connect $output
   lappend erase_registers $erase
-  puts [format "%-32s %s (%s) beside %s, scan before %s" $erase_name [$erase getName] [[$erase getMaster] getName] \
-    [plain [$valid getName]] [plain [[$successor getInst] getName]]]
+  puts [format "%-32s %s (%s) for %s, scan ahead of it" $erase_name [$erase getName] [[$erase getMaster] getName] \
+    [plain [$valid getName]]]
   set data $output
 }
 set erase_last $data
@@ -411,20 +383,17 @@ for {set group 0} {$group < $groups} {incr group} {
 puts "Spares used: [llength $used_spares]"
 
 # First route
-set relocated [lmap inst $erase_registers {$inst getName}]
+set relocated {}
 place_changed_cells $block $start_instances $relocated
 check_placement -verbose
 file mkdir $reports/connect
 set touched [route_touched_nets $block $before $reports/connect]
 
 # Repairs on extracted wires
-# Design and hold repair may change only the nets that the change touched,
-# and of the cells only the spares in use and the new ones. Everything else
-# is dont_touch for the while, so that they buffer the new paths rather than
-# resize cells of the base. Paths of the base that the new wires slow through
-# coupling can miss setup by a few picoseconds, and only then is setup
-# repaired across the design, by sizing in place. Each round is routed and
-# extracted again.
+# Design, hold and setup repair may change only the nets that the change
+# touched, and of the cells only the spares in use and the new ones.
+# Everything else is dont_touch for the while, so that the cells of the base
+# keep their masters and places. Each round is routed and extracted again.
 set repair_rounds 3
 set open_nets [dict create]
 foreach net $touched {
@@ -470,12 +439,12 @@ for {set round 1} {1} {incr round} {
   set before [net_signatures $block]
   global_route -start_incremental
   repair_design
-  repair_timing -hold -hold_margin $route(hold_margin) -skip_cell_moves
+  repair_hold_in_place -hold_margin $route(hold_margin)
+  if {$setup_slack < 0} {
+    repair_failing_setup_in_place -setup_margin 0
+  }
   foreach object $held {
     $object setDoNotTouch 0
-  }
-  if {$setup_slack < 0} {
-    repair_failing_setup -setup_margin 0 -skip_cell_moves
   }
   place_changed_cells $block $start_instances {}
   check_placement -verbose

@@ -68,3 +68,16 @@ proc eco_count {start block limit report} {
   }
   return $added
 }
+
+# Repairs that keep every cell in place, which the tool layer may provide
+proc repair_hold_in_place {args} {
+  repair_timing -hold {*}$args
+}
+
+proc repair_failing_setup_in_place {args} {
+  repair_failing_setup {*}$args
+}
+
+if {[info exists ::env(ECO_HOOKS)]} {
+  source $::env(ECO_HOOKS)
+}

@@ -9,5 +9,6 @@ gds = "$flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["spare_branch_metric_*", "eco1_*"]
-reason = "the change is built from spare cells of the branch-metric group, which it moves next to the registers that they join, and from cells that it adds, all named eco1_"
+except = ["spare_branch_metric_*", "eco1_*", "u_branch_metric.stage5_metric*", "input_valid*",
+    "u_symbol_metric.stage1_valid*", "u_symbol_metric.sm_valid*", "u_branch_metric.stage_valid*"]
+reason = "the change is built from spare cells of the branch-metric group and from cells that it adds, all named eco1_; the stage 5 metric registers take their data through the new gates, and each valid register takes its scan input from the erase register put ahead of it in the chain"
