@@ -30,7 +30,12 @@ set_keep_registers
 set_keep_hierarchy bvd_acs_unit
 
 read_rtl -top burwell_vd {*}$argv
-read_sdc -read_dir /opt/signoff constraints/burwell_vd.func.sdc
+# CONSTRAINTS names the folder of a revision whose constraints differ.
+set constraints constraints
+if {[info exists ::env(CONSTRAINTS)]} {
+  set constraints $::env(CONSTRAINTS)
+}
+read_sdc -read_dir /opt/signoff $constraints/burwell_vd.func.sdc
 
 synthesize -stages $build/synth_stages
 
