@@ -96,3 +96,67 @@ typical-only SRAM views, so it is an estimate.
      - n/a
      - 0 (KLayout deck), LVS clean, SIGNOFF PASS
      - 0.541 mm2 of cells, 4.53 mm2 die, 220.4 mW
+   * - `route-3 <route-3.rst>`_
+     - GDS, tree of cts-3, outline for an estimated routed area
+     - +0.31 (extracted)
+     - 0
+     - +0.10 (extracted)
+     - 334 tracks, all with free tracks
+     - 0
+     - 0.583 mm2 of cells, 46.4% of the free area, 4.36 mm2 die
+   * - `route-4 <route-3.rst>`_
+     - GDS, setup repair of failing paths only
+     - -0.02 (extracted)
+     - -0.05
+     - +0.12 (extracted)
+     - 264 tracks
+     - 0
+     - 0.542 mm2 of cells, 43.1% of the free area
+   * - `route-5 <congestion-1.rst>`_
+     - GDS, outline from the routed area, routing capacity measured
+     - +0.02 (extracted)
+     - 0
+     - +0.10 (extracted)
+     - 38 tracks
+     - 0
+     - 0.539 mm2 of cells, 43.7%, 4.33 mm2 die
+   * - `route-6 <congestion-1.rst>`_
+     - GDS, routing capacity measured again
+     - +0.01 (extracted)
+     - 0
+     - +0.11 (extracted)
+     - 11 tracks
+     - 0
+     - 0.540 mm2 of cells, 43.8%
+   * - `route-7 <congestion-1.rst>`_
+     - GDS, array density cap 0.05; sign-off stopped at its clocks check (typical-corner clock slew)
+     - +0.02 (extracted)
+     - 0
+     - +0.11 (extracted)
+     - 2 tracks
+     - 0
+     - 0.543 mm2 of cells, 44.0%
+   * - `cts-3 <cts-3.rst>`_
+     - the clock tree by load, judged on route-3 to route-8
+     - see route-8
+     - 0
+     - see route-8
+     - n/a
+     - n/a
+     - insertion 3.215 ns (extracted, own check), 1,153 clock cells
+   * - `route-8 <cts-3.rst>`_
+     - GDS, clock gate copies within 40 fF; the base of release 1.0
+     - +0.02 (extracted)
+     - 0
+     - +0.11 (extracted)
+     - 6 tracks, all with free tracks
+     - 0
+     - 0.547 mm2 of cells, 44.4% of the free area, 4.33 mm2 die
+   * - `signoff-3 <signoff-3.rst>`_
+     - whole sign-off of route-8, SIGNOFF PASS; own checks pass
+     - +0.160 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - n/a
+     - 0 (KLayout deck), LVS clean
+     - 0.527 mm2 of cells, 4.33 mm2 die, 212.2 mW
