@@ -1,5 +1,5 @@
 # Picture of a placed or routed DEF, drawn by the open tool
-# Run as: DEF=... PNG=... openroad -exit scripts/layout_picture.tcl
+# Run as: QT_QPA_PLATFORM=offscreen DEF=... PNG=... openroad -exit scripts/layout_picture.tcl
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
