@@ -434,17 +434,31 @@ for {set round 1} {1} {incr round} {
       lappend held $inst
     }
   }
+  # The tie nets of the spare groups are dont_touch. Those that the change
+  # touched are opened too, since a shorter or rerouted tie net can break
+  # the slew limit at the spares left on it.
+  set ties {}
+  dict for {name value} $open_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net isDoNotTouch] && [string match $scan(spare_prefix)*_low_* $name]} {
+      $net setDoNotTouch 0
+      lappend ties $net
+    }
+  }
   puts "ECO round $round: [dict size $open_nets] nets and [dict size $eco_cells] cells open to repair"
 
   set before [net_signatures $block]
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $route(eco_slew_margin) -cap_margin $route(eco_cap_margin)
   repair_hold_in_place -hold_margin $route(hold_margin)
   if {$setup_slack < 0} {
     repair_failing_setup_in_place -setup_margin 0
   }
   foreach object $held {
     $object setDoNotTouch 0
+  }
+  foreach net $ties {
+    $net setDoNotTouch 1
   }
   place_changed_cells $block $start_instances {}
   check_placement -verbose

@@ -160,3 +160,35 @@ typical-only SRAM views, so it is an estimate.
      - n/a
      - 0 (KLayout deck), LVS clean
      - 0.527 mm2 of cells, 4.33 mm2 die, 212.2 mW
+   * - `eco1-1 <eco1-1.rst>`_
+     - GDS of the erasure change on route-8; 0 start cells moved or resized
+     - -0.03 (extracted)
+     - -0.10
+     - +0.11 (extracted)
+     - n/a (incremental)
+     - 0
+     - 75 spares used, 47 cells added
+   * - `signoff-4 <eco1-1.rst>`_
+     - whole sign-off of eco1-1, SIGNOFF PASS with the frozen table; own checks pass
+     - +0.113 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - n/a
+     - 0 (KLayout deck), LVS clean
+     - 0.527 mm2 of cells, 212.7 mW
+   * - `eco2-1 <eco2-1.rst>`_
+     - GDS of the sticky-bit change on eco1-1; 3 start cells moved, 7 removed
+     - -0.03 (extracted)
+     - -0.10
+     - +0.11 (extracted)
+     - n/a (incremental)
+     - 0
+     - 28 spares used, 45 cells added
+   * - `signoff-5 <eco2-1.rst>`_
+     - whole sign-off of eco2-1, SIGNOFF PASS with the frozen table; own checks pass
+     - +0.112 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - n/a
+     - 0 (KLayout deck), LVS clean
+     - 0.527 mm2 of cells, 212.8 mW

@@ -14,3 +14,33 @@ burwell_vd-base,setup_slack_ns,0.159978
 burwell_vd-base,synth_cells,47820
 burwell_vd-base,timed_endpoints,27097
 burwell_vd-base,wire_length_um,3.79397e+06
+burwell_vd-eco1,bench_latency_cycles,206
+burwell_vd-eco1,bench_throughput_mbps,880
+burwell_vd-eco1,cell_area_um2,526863
+burwell_vd-eco1,core_area_um2,4.2896e+06
+burwell_vd-eco1,die_area_um2,4.33478e+06
+burwell_vd-eco1,excepted_endpoints,3728
+burwell_vd-eco1,exceptions,16
+burwell_vd-eco1,hold_slack_ns,0.114191
+burwell_vd-eco1,max_delays_ns,62.5
+burwell_vd-eco1,period_ns,12.5
+burwell_vd-eco1,power_mw,212.723
+burwell_vd-eco1,setup_slack_ns,0.113023
+burwell_vd-eco1,synth_cells,48542
+burwell_vd-eco1,timed_endpoints,27139
+burwell_vd-eco1,wire_length_um,3.8343e+06
+burwell_vd-eco2,bench_latency_cycles,206
+burwell_vd-eco2,bench_throughput_mbps,880
+burwell_vd-eco2,cell_area_um2,527094
+burwell_vd-eco2,core_area_um2,4.2896e+06
+burwell_vd-eco2,die_area_um2,4.33478e+06
+burwell_vd-eco2,excepted_endpoints,3754
+burwell_vd-eco2,exceptions,16
+burwell_vd-eco2,hold_slack_ns,0.114191
+burwell_vd-eco2,max_delays_ns,62.5
+burwell_vd-eco2,period_ns,12.5
+burwell_vd-eco2,power_mw,212.758
+burwell_vd-eco2,setup_slack_ns,0.112176
+burwell_vd-eco2,synth_cells,48309
+burwell_vd-eco2,timed_endpoints,27158
+burwell_vd-eco2,wire_length_um,3.85661e+06
