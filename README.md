@@ -10,74 +10,86 @@ configuration and status.
 
 ![Routed layout](doc/images/burwell_vd_layout.png)
 
-The routed layout, 2,687 by 1,686 um: the survivor and parallel-transition
+The routed base, 2,630 by 1,648 um: the survivor and parallel-transition
 macros in rows along the north and south edges, the front end and the ACS
 array in the band between them, and SV4 and SV5 at its east end (picture of
-`build/flow/final.def` from `scripts/layout_picture.tcl`, commit c0f5514).
+`build/flow/final.def` from `scripts/layout_picture.tcl`, run `route-8`).
 
-## Status
+## Release 1.0
 
-The routed base revision passes the whole sign-off run: **SIGNOFF PASS**,
-29 checks passed (run record `signoff-2`, layout of the flow at commit
-c0f5514). It is **not signed off**, because our own clock-tree check fails:
-the clock insertion delay reaches 3.89 ns at the farthest ACS registers
-against the specification's 3.5 ns. The alignment monitor also cannot flag a
-carrier phase offset. Both are listed in `signoff/pending`. The RTL is
-frozen at commit 9b44ec3 (specification, "RTL freeze"). The two functional
-changes have not been started. The figures below come from the layout of
-commit c0f5514 and the runs named beside them (records in `runs/`). The flow
-at commit 4570a16 rebuilds that layout with an identical final DEF.
+Release 1.0 holds three revisions of the block, each laid out and run
+through the whole sign-off on its own:
 
-| Target (specification) | Limit | Measured | Run |
+| Revision | Contents | Layout | Sign-off |
 | --- | --- | --- | --- |
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +0.171 ns | signoff-2 |
-| Hold at every corner, both modes | slack >= 0 | +0.099 ns (ff), +0.176 ns (tt), +0.359 ns (ss) | signoff-2 |
-| Ring clock, scan shift | 40 ns, 50 ns | met in both modes | signoff-2 |
-| Port budgets (in 5.0 ns, out 5.6 ns, ring 16 ns) | as locked | met, port skew within limits | signoff-2 |
-| Slew, capacitance, fanout | Liberty and SDC | 19 of 19 items pass | signoff-2 |
-| Clock insertion delay at every flop and macro pin | 3.5 ns | **3.89 ns (missed)** | route-2, own check |
-| No capture register clocked after its macro | margin >= 0 | 0.25 ns or more | route-2, own check |
-| Throughput | 880 Mbit/s | 880 Mbit/s | bench workload |
-| Latency | 290 cycles | 206 cycles | bench workload |
-| Outline | about 1.6:1 | 1.59:1, 2,687 x 1,686 um | route-2 |
-| Utilization of the area left by macros and halos | 44% | 40.6% | route-2, own check |
-| Signal layers | met1 to met4 | met1 to met4, met5 supply only | signoff-2 |
-| Static IR drop per rail, 8 mW per macro | 3% | 0.33% (5.9 mV) | signoff-2 |
-| Cells (first synthesis, buffers and ties aside) | plan 38,000, ceiling 76,000 | 47,633 | synth-1 |
-| DRC and LVS | clean | 0 DRC markers, LVS clean (SRAMs as the kit's black boxes) | signoff-2 |
-| Bench coverage (lines, branches) | 90% | 100%, 99.3% | signoff-2 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff-2 |
+| base | the frozen design (RTL freeze, specification) | `route-8`, `make final` | `signoff-3`: **SIGNOFF PASS**, 29 checks |
+| eco1 | base plus erasures (`eco/eco1.patch`) | `eco1-1`, `make eco1` on the routed base | `signoff-4`: **SIGNOFF PASS**, 30 checks with the frozen table |
+| eco2 | eco1 plus the sticky status bit (`eco/eco2.patch`) | `eco2-1`, `make eco2` on the routed eco1 | `signoff-5`: **SIGNOFF PASS**, 30 checks with the frozen table |
 
-SRAM timing and power rest on the macros' typical-only views, so their
-figures are estimates.
+Our own checks (scan shift through every chain, the four-state run, clock
+insertion and capture registers, floorplan and utilization) pass on all
+three layouts. The release is **not signed off** as a whole, because two
+items stay in `signoff/pending`:
 
-Open items:
-
-- Clock insertion delay up to 3.89 ns against 3.5 ns. Six or seven clock
-  buffer stages of 0.35 to 0.8 ns each are needed at the slow corner to keep
-  the leaf slew within 150 ps over a 2.7 mm die (runs `cts-1`, `cts-2`,
-  `route-2`).
+- The global route leaves 6 tracks over its adjusted capacity on five single
+  gcell edges of the ACS array before detailed routing (best seen: 2 tracks),
+  every edge with free tracks, and detailed routing then routes with no
+  violation. Measured layer adjustments, padding in the ACS columns and a
+  tighter density cap on the array took it from 177 tracks (run record
+  `congestion-1`).
 - A carrier phase offset of pi/8 does not show in normalized path-metric
   growth, so the monitor flags a misaligned 4D block but not a rotated phase
-  (specification, "Alignment monitor").
-- The global route leaves 177 tracks over its adjusted capacity (all on edges
-  with free tracks) before detailed routing, which then routes with no
-  violation.
-- Utilization ends at 40.6% against 44%, because the area that the routed
-  repair adds varies by about 5% between runs.
-- The functional changes (erasures, sticky status bit) are not started.
+  (specification, "Alignment monitor"). The code is transparent to
+  rotations by multiples of pi/4, which the bench run `rotations` checks.
+
+The figures below come from the layouts that commit e150cfb builds and the
+sign-off runs named beside them (records in `runs/`); the release run of
+`make signoff` from a clean checkout of that commit is `release-1`.
+
+| Target (specification) | Limit | base | eco1 | eco2 | Run |
+| --- | --- | --- | --- | --- | --- |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +0.160 ns | +0.113 ns | +0.112 ns | signoff-3, -4, -5 |
+| Hold at every corner, both modes | slack >= 0 | +0.114 ns (ff) | +0.114 ns | +0.114 ns | signoff-3, -4, -5 |
+| Ring clock, scan shift | 40 ns, 50 ns | met | met | met | signoff-3, -4, -5 |
+| Port budgets and port skew | as locked | met, skew 0.251 ns of 0.5 | met, 0.254 ns | met, 0.254 ns | signoff-3, -4, -5 |
+| Clock-pin slew, typical corner | 150 ps | 138.3 ps | 138.3 ps | 138.3 ps | signoff-3, -4, -5 |
+| Slew, capacitance, fanout | Liberty and SDC | 19 of 19 | 19 of 19 | 19 of 19 | signoff-3, -4, -5 |
+| Clock insertion delay at every flop and macro pin, slow corner | 3.5 ns | 3.215 ns | 3.219 ns | 3.219 ns | route-8, eco1-1, eco2-1, own check |
+| No capture register clocked after its macro | margin >= 0 | 0.213 ns or more | passes | passes | own check |
+| Throughput | 880 Mbit/s | 880 Mbit/s | 880 Mbit/s | 880 Mbit/s | bench workload |
+| Latency | 290 cycles | 206 cycles | 206 cycles | 206 cycles | bench workload |
+| Die area (outline goal) | at most 4,425,000 um2 | 4,334,785 um2, 2,629.8 x 1,648.3 um (1.60:1) | same outline | same outline | signoff-3 goals |
+| Utilization of the area left by macros and halos | 44% (43% to 45%) | 44.4% | 44.4% | 44.5% | own check |
+| Signal layers | met1 to met4 | met1 to met4, met5 supply only | same | same | signoff-3, -4, -5 |
+| Static IR drop per rail, 8 mW per macro | 3% | 0.39% (6.99 mV) | 0.39% | 0.39% | signoff-3, -4, -5 |
+| Power, workload, typical corner | none | 212.2 mW | 212.7 mW | 212.8 mW | signoff-3, -4, -5 |
+| Moved or resized start cells | at most 200 | n/a | 0 | 3 moved, 7 removed | eco1-1, eco2-1 |
+| DRC and LVS | clean | 0 markers, LVS clean | clean | clean | signoff-3, -4, -5 |
+| Bench coverage (lines, branches) | 90% | 100%, 99.3% | 100%, 99.4% | 100%, 99.4% | signoff-3, -4, -5 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30, 20 | 30, 20 | signoff-3, -4, -5 |
+
+SRAM timing, power and IR drop rest on the macros' typical-only views, so
+their figures are estimates. The RTL of the base is frozen at commit 9b44ec3
+(specification, "RTL freeze"), and each change's RTL lives only in its
+patch. The integration notes (`doc/integration.rst`) give pins, clock
+insertion by corner, port timing, supply, resets, scan and the differences
+between the revisions.
 
 ## Building
 
 Everything is rebuilt from committed files by make. `build/` may be a link to
-a folder under `/var/cache`.
+a folder under `/var/cache`. Stage hashes include the thread count, so keep
+`THREADS` at its default of 8 for the layout targets, or the base is laid out
+again.
 
 | Command | Result |
 | --- | --- |
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the model's checks, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check, and the scan shift and four-state runs |
-| `make final` | synthesis, floorplan, placement, clock tree, routing, routed repair and GDS in `build/flow/` |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | the views, the whole sign-off run and our own checks (`own-checks`) |
+| `make final` | synthesis, floorplan, placement, clock tree, routing, routed repair and GDS of the base in `build/flow/` |
+| `make eco1`, `make eco2` | the functional changes, each a layout stage on the routed database of the revision before it, in `build/eco1/` and `build/eco2/` |
+| `make eco1-src eco1-bench eco1-synth` (and `eco2-`) | the patched copies of the sources, their model checks and bench runs, and their synthesis |
+| `make views`, `make eco1-views`, `make eco2-views` | hand-off views of each revision in its `views/` folder: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
+| `make signoff` | all three revisions from a clean checkout, their views, the three sign-off runs side by side, and our own checks of each layout |
 | `make cases` | the testbench cases from the reference model |
 
 `.ci/run` installs what the checks need and runs `make ci`.
@@ -90,13 +102,14 @@ step that each runs. Only SIGNOFF PASS is signed off.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification (`spec.rst`), interface and registers (`interface.rst`), design review (`design_review.rst`) |
-| `rtl/` | SystemVerilog, one module per file, top `burwell_vd` |
+| `doc/` | specification (`spec.rst`), interface and registers (`interface.rst`), integration notes (`integration.rst`), design review (`design_review.rst`) |
+| `rtl/` | SystemVerilog of the base, one module per file, top `burwell_vd` |
+| `eco/` | the two functional changes as patches to a copy of the sources, and the make include that applies them |
 | `tb/` | the self-checking testbench, the scan shift and four-state benches, SRAM models |
 | `model/` | the reference model, which writes `tests/cases/` |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | the layout scripts by stage and their settings (`config.tcl`) |
-| `scripts/` | own checks: floorplan and scan, clock tree, scan chains, pictures |
-| `signoff/` | sign-off configuration, locked limits, open items (`pending`) |
+| `flow/` | the layout scripts by stage, the change stages and their settings (`config.tcl`) |
+| `scripts/` | own checks (floorplan and scan, clock tree, scan chains) and the scripts behind the run records and pictures |
+| `signoff/` | sign-off configuration with a file for each revision, locked limits, open items (`pending`) |
 | `runs/` | the table of runs, a record of each run that decided something, and the sign-off figures |
 | `tools/` | the make include and scripts that name the team's tools |
