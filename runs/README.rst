@@ -192,3 +192,11 @@ typical-only SRAM views, so it is an estimate.
      - n/a
      - 0 (KLayout deck), LVS clean
      - 0.527 mm2 of cells, 212.8 mW
+   * - `release-1 <release-1.rst>`_
+     - make signoff from a clean checkout of e150cfb: all three revisions SIGNOFF PASS with the record check, own checks pass
+     - +0.160 / +0.113 / +0.112 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - n/a
+     - 0 (KLayout deck), LVS clean
+     - layouts identical to route-8, eco1-1 and eco2-1

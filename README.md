@@ -43,8 +43,11 @@ items stay in `signoff/pending`:
   rotations by multiples of pi/4, which the bench run `rotations` checks.
 
 The figures below come from the layouts that commit e150cfb builds and the
-sign-off runs named beside them (records in `runs/`); the release run of
-`make signoff` from a clean checkout of that commit is `release-1`.
+sign-off runs named beside them (records in `runs/`). The release run,
+`make signoff` from a clean checkout of that commit (`release-1`), rebuilt
+all three layouts byte for byte, gave SIGNOFF PASS for each with the record
+check, and passed our own checks on each. Later commits change only
+documents and records.
 
 | Target (specification) | Limit | base | eco1 | eco2 | Run |
 | --- | --- | --- | --- | --- | --- |
