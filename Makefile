@@ -243,7 +243,7 @@ $(foreach revision,eco1 eco2,$(revision)-checks): %-checks: %
 	$(call ECO_MAKE,$*) CHECKS=build/$*/checks CHECK_STAGE=final own-checks
 
 ifdef ECO
-$(BUILD)/eco.inputs: flow/$(ECO).tcl flow/eco_count.tcl flow/detailed_route.tcl $(LAYOUT_COMMON) $(ECO_INPUTS) $(START) $(ECO_NETLIST_$(ECO)) FORCE
+$(BUILD)/eco.inputs: flow/$(ECO).tcl flow/eco_count.tcl flow/eco_common.tcl flow/detailed_route.tcl $(LAYOUT_COMMON) $(ECO_INPUTS) $(START) $(ECO_NETLIST_$(ECO)) FORCE
 	$(call hash_inputs,$(ECO) START=$(START) THREADS=$(THREADS))
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	START=$(START) $(LAYOUT) flow/$(ECO).tcl > $(BUILD)/eco.log 2>&1 || { tail -n 30 $(BUILD)/eco.log; exit 1; }

@@ -17,6 +17,7 @@ source flow/setup.tcl
 source flow/config.tcl
 source flow/detailed_route.tcl
 source flow/eco_count.tcl
+source flow/eco_common.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -27,104 +28,17 @@ set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 set_placement_padding -masters $place(tie_master) -left 1 -right 1
 set start_instances [eco_instances $block]
 
-# Extracted wires
-# The timer takes each corner's extraction through SPEF, as in the base.
-proc extract_both_corners {prefix} {
-  global final
-  foreach {scene rc} {slow max fast min} {
-    extract_parasitics -ext_model_file $final(rc_$rc)
-    write_spef ${prefix}_$scene.spef
-    read_spef -corner $scene ${prefix}_$scene.spef
-  }
-}
-
-# Nets and the pins on them
-# A net is routed again when it gains or loses a pin, or when a cell on it
-# moves or changes its master. Each net gets a signature of its pins, their
-# cells' masters and places.
-proc net_signatures {block} {
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins [lmap bterm [$net getBTerms] {$bterm getName}]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
-proc touched_nets {block before} {
-  set touched {}
-  dict for {name pins} [net_signatures $block] {
-    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-      lappend touched [$block findNet $name]
-    }
-  }
-  return $touched
-}
-
-# Only new and resized cells move, and the cells that the change names
-# (relocated): the others are locked around the legalization.
-proc place_changed_cells {block start relocated} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED" && $name ni $relocated} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-proc route_touched_nets {block before reports} {
-  set touched [touched_nets $block $before]
-  foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "ECO: [llength $touched] nets to route again"
-  global_route -end_incremental
-  route_and_repair_antennas $reports
-  return $touched
-}
-
 remove_fillers
 set before [net_signatures $block]
 global_route -start_incremental
 
 # Registers of the valid pipeline
-# Registers are found by their names from synthesis, whose suffix ($_DFF_...)
-# is dropped, and whose bus brackets the database escapes.
-proc plain {name} {
-  return [string map {\\ {}} $name]
-}
-
 set registers [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isSequential] && ![$inst isBlock]} {
     regsub {\$.*$} [plain [$inst getName]] {} register
     dict lappend registers $register $inst
   }
-}
-
-proc register {name} {
-  global registers
-  if {![dict exists $registers $name] || [llength [dict get $registers $name]] != 1} {
-    error "no single register $name in the start database"
-  }
-  return [lindex [dict get $registers $name] 0]
 }
 
 # Each erase register stands beside the valid register that it follows.
@@ -174,36 +88,9 @@ dict for {master insts} $spares {
   puts "Free spares of $spare_group: [llength $insts] $master"
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
 # Spares are taken by kind, a master without its drive strength (such as
 # sky130_fd_sc_hd__inv), and the nearest free one to a point is used first.
 set used_spares {}
-proc free_spares {kind} {
-  global spares
-  set free {}
-  dict for {master pool} $spares {
-    if {[string match ${kind}_* $master]} {
-      lappend free {*}$pool
-    }
-  }
-  return $free
-}
-
-proc use_spare {inst} {
-  global spares used_spares
-  set master [[$inst getMaster] getName]
-  dict set spares $master [lsearch -all -inline -not -exact [dict get $spares $master] $inst]
-  lappend used_spares $inst
-}
-
 proc take_spare {kind point} {
   set best ""
   foreach inst [free_spares $kind] {
@@ -216,42 +103,6 @@ proc take_spare {kind point} {
   }
   use_spare $best
   return $best
-}
-
-proc kind {master} {
-  regsub {_[0-9]+$} $master {} kind
-  return $kind
-}
-
-# Spare gates and their tie nets are dont_touch, which keeps their pins from
-# being moved, so the flag is lifted around each change. The gates keep it
-# once in use, like every spare gate.
-proc connect {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "[$inst getName] has no pin $pin"
-  }
-  set held {}
-  foreach object [list $inst [$iterm getNet] $net] {
-    if {$object ne "NULL" && [$object isDoNotTouch]} {
-      $object setDoNotTouch 0
-      lappend held $object
-    }
-  }
-  $iterm disconnect
-  $iterm connect $net
-  foreach object $held {
-    $object setDoNotTouch 1
-  }
-}
-
-proc escaped {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-# Repeaters
-proc is_buffer {inst} {
-  return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_} [[$inst getMaster] getName]]
 }
 
 # Erase input
