@@ -46,9 +46,10 @@ The figures below come from the layouts that commit e150cfb builds and the
 sign-off runs named beside them (records in `runs/`). The release run,
 `make signoff` from a clean checkout of that commit (`release-1`), rebuilt
 all three layouts byte for byte, gave SIGNOFF PASS for each with the record
-check, and passed our own checks on each. Later commits add only documents,
+check, and passed our own checks on each. Later commits add documents,
 records and the script that measures clock insertion for the integration
-notes.
+notes, and put the procedures that both change stages share in one file;
+rebuilt with it, both changes give the same final DEFs.
 
 | Target (specification) | Limit | base | eco1 | eco2 | Run |
 | --- | --- | --- | --- | --- | --- |
