@@ -198,7 +198,15 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py $(SRAM_LEFS)
 VIEW_CORNERS = slow typical fast
 VIEWS = $(BUILD)/views
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP).gds
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP).gds
+
+# make views writes the views of every revision; a change's own make, which
+# has ECO set, writes only its own.
+ifdef ECO
+views: $(VIEW_FILES)
+else
+views: $(VIEW_FILES) eco1-views eco2-views
+endif
 
 $(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl $(CONSTRAINTS)/burwell_vd.func.sdc
 	@mkdir -p $(@D)
