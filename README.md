@@ -93,7 +93,7 @@ again.
 | `make final` | synthesis, floorplan, placement, clock tree, routing, routed repair and GDS of the base in `build/flow/` |
 | `make eco1`, `make eco2` | the functional changes, each a layout stage on the routed database of the revision before it, in `build/eco1/` and `build/eco2/` |
 | `make eco1-src eco1-bench eco1-synth` (and `eco2-`) | the patched copies of the sources, their model checks and bench runs, and their synthesis |
-| `make views`, `make eco1-views`, `make eco2-views` | hand-off views of each revision in its `views/` folder: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
+| `make views` | hand-off views of all three revisions, each in its `views/` folder (`make eco1-views` or `eco2-views` makes the views of one change): GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make signoff` | all three revisions from a clean checkout, their views, the three sign-off runs side by side, and our own checks of each layout |
 | `make cases` | the testbench cases from the reference model |
 
