@@ -521,72 +521,11 @@ file mkdir $reports/connect
 set touched [route_touched_nets $block $before $reports/connect]
 
 # Repairs on extracted wires
-# Design, hold and setup repair may change only the nets that the change
-# touched, and of the cells only the spares in use and the new ones.
-# Everything else is dont_touch for the while, so that the cells of the base
-# keep their masters and places. Each round is routed and extracted again.
 # The monitor's spares stand some 700 um from the ring node, and a spare
 # gate there reached the slew limit exactly once fill went in, so slew and
-# load are repaired with the margins of the routed repair.
-set repair_rounds 3
-set open_nets [dict create]
-foreach net $touched {
-  dict set open_nets [$net getName] 1
-}
-for {set round 1} {1} {incr round} {
-  extract_both_corners $reports/extracted
-  set setup_slack [worst_slack -max]
-  set hold_slack [worst_slack -min]
-  puts [format "ECO round %d: setup slack %.3f ns, hold slack %.3f ns" $round $setup_slack $hold_slack]
-  if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0} {
-    break
-  }
-  if {$round > $repair_rounds} {
-    puts "ECO: timing still missed after $repair_rounds rounds of repair"
-    break
-  }
-
-  set eco_cells [dict create]
-  foreach inst $used_spares {
-    dict set eco_cells [$inst getName] 1
-  }
-  foreach inst [$block getInsts] {
-    if {![dict exists $start_instances [$inst getName]]} {
-      dict set eco_cells [$inst getName] 1
-    }
-  }
-  set held {}
-  foreach net [$block getNets] {
-    if {![$net isDoNotTouch] && ![dict exists $open_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
-      $net setDoNotTouch 1
-      lappend held $net
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {![$inst isDoNotTouch] && ![dict exists $eco_cells [$inst getName]]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
-  puts "ECO round $round: [dict size $open_nets] nets and [dict size $eco_cells] cells open to repair"
-
-  set before [net_signatures $block]
-  global_route -start_incremental
-  repair_design -slew_margin $route(eco_slew_margin) -cap_margin $route(eco_cap_margin)
-  repair_hold_in_place -hold_margin $route(hold_margin)
-  if {$setup_slack < 0} {
-    repair_failing_setup_in_place -setup_margin 0
-  }
-  foreach object $held {
-    $object setDoNotTouch 0
-  }
-  place_changed_cells $block $start_instances {}
-  check_placement -verbose
-  file mkdir $reports/round_$round
-  foreach net [route_touched_nets $block $before $reports/round_$round] {
-    dict set open_nets [$net getName] 1
-  }
-}
+# load are repaired with the margins of the routed repair. The tie nets stay
+# held, as they were when this change was signed off.
+repair_change $touched $reports 0
 
 # Paths of the change on the last extraction
 set sticky_cells [get_cells {u_ring_node.flagged_count[*]* u_ring_node.status_sticky*}]

@@ -153,3 +153,88 @@ proc connect {inst pin net} {
 proc is_buffer {inst} {
   return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_} [[$inst getMaster] getName]]
 }
+
+# Repairs on extracted wires
+# Design, hold and setup repair may change only the nets that the change
+# touched, and of the cells only the spares in use and the new ones.
+# Everything else is dont_touch for the while, so that the cells of the base
+# keep their masters and places. Each round is routed and extracted again.
+proc repair_change {touched reports open_ties} {
+  global block used_spares start_instances route scan
+  set repair_rounds 3
+  set open_nets [dict create]
+  foreach net $touched {
+    dict set open_nets [$net getName] 1
+  }
+  for {set round 1} {1} {incr round} {
+    extract_both_corners $reports/extracted
+    set setup_slack [worst_slack -max]
+    set hold_slack [worst_slack -min]
+    puts [format "ECO round %d: setup slack %.3f ns, hold slack %.3f ns" $round $setup_slack $hold_slack]
+    if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0} {
+      break
+    }
+    if {$round > $repair_rounds} {
+      puts "ECO: timing still missed after $repair_rounds rounds of repair"
+      break
+    }
+
+    set eco_cells [dict create]
+    foreach inst $used_spares {
+      dict set eco_cells [$inst getName] 1
+    }
+    foreach inst [$block getInsts] {
+      if {![dict exists $start_instances [$inst getName]]} {
+        dict set eco_cells [$inst getName] 1
+      }
+    }
+    set held {}
+    foreach net [$block getNets] {
+      if {![$net isDoNotTouch] && ![dict exists $open_nets [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {![$inst isDoNotTouch] && ![dict exists $eco_cells [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+    # The tie nets of the spare groups are dont_touch. With open_ties, those
+    # that the change touched are opened too, since a shorter or rerouted tie
+    # net can break the slew limit at the spares left on it.
+    set ties {}
+    dict for {name value} $open_nets {
+      if {!$open_ties} {
+        break
+      }
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net isDoNotTouch] && [string match $scan(spare_prefix)*_low_* $name]} {
+        $net setDoNotTouch 0
+        lappend ties $net
+      }
+    }
+    puts "ECO round $round: [dict size $open_nets] nets and [dict size $eco_cells] cells open to repair"
+
+    set before [net_signatures $block]
+    global_route -start_incremental
+    repair_design -slew_margin $route(eco_slew_margin) -cap_margin $route(eco_cap_margin)
+    repair_hold_in_place -hold_margin $route(hold_margin)
+    if {$setup_slack < 0} {
+      repair_failing_setup_in_place -setup_margin 0
+    }
+    foreach object $held {
+      $object setDoNotTouch 0
+    }
+    foreach net $ties {
+      $net setDoNotTouch 1
+    }
+    place_changed_cells $block $start_instances {}
+    check_placement -verbose
+    file mkdir $reports/round_$round
+    foreach net [route_touched_nets $block $before $reports/round_$round] {
+      dict set open_nets [$net getName] 1
+    }
+  }
+}
