@@ -33,6 +33,16 @@ left on a shortened tie net read 1.5 ns of slew and a base hold buffer
    Router violations: 0
    Antenna violations: 0
 
+Two earlier sign-off runs of this change failed before the layout above.
+The first, with the spares moved onto the valid registers' clock leaves and
+a frozen table that held every connection, failed its frozen check on the
+leaf that lost them and on 72 base registers whose inputs the change had
+rewired. The second failed it on 35 base cells that the change's repair had
+put behind new buffers, and failed electrical on the tie net and hold buffer
+above. The spares now keep their leaves, the frozen table holds the logic of
+the start (which allows buffers) and names the rewired registers, and the
+repair margins cover the rest.
+
 The count is ``flow/eco_count.tcl``, which fails the stage above 200. It was
 seen to fail on a scratch session that moved 201 cells of a start database by
 one site each (200 passed), and when its limit was set below the real count
