@@ -468,29 +468,57 @@ The survivor macros are ``u_traceback.u_survivor_i.u_macro`` (i = 0 to 5, bits
 Alignment monitor
 -----------------
 
-A demodulator that has picked the wrong 4D block boundary gives symbols that
-fit no codeword well, so the survivors gain metric faster than the branch
-metric normalization takes away. The growth of the smallest path metric
-therefore measures how well the block alignment fits the code. The model
-measures these rates per valid step (monitor study of the reference model):
+A demodulator that has picked the wrong 4D block boundary, one, two or three
+8PSK symbols away from the right one, gives symbols that fit no codeword well,
+so the survivors gain metric faster than the branch metric normalization
+takes away. The growth of the smallest path metric therefore measures how
+well the block alignment fits the code. The monitor study of the reference
+model measures these rates per valid step, over 8,192 steps of each input in
+1,024-step windows:
 
-.. list-table::
+.. list-table:: Growth per valid step
    :header-rows: 1
 
    * - Input
-     - Growth per valid step
-   * - aligned, 6 to 16 dB Es/N0
-     - 0 to 0.4
-   * - misaligned by one 8PSK symbol, noise-free
-     - 1.5
-   * - misaligned by one 8PSK symbol, 12 dB
+     - Noise-free
+     - 16 dB Es/N0
+     - 12 dB
+     - 9 dB
+     - 6 dB
+   * - aligned
+     - 0.00
+     - 0.00
+     - 0.15
+     - 0.38
+     - 0.28
+   * - misaligned by one 8PSK symbol
+     - 1.54
+     - 1.19
      - 0.71
-   * - misaligned by one 8PSK symbol, 6 dB
+     - 0.40
+     - 0.28
+   * - misaligned by two symbols
+     - 1.53
+     - 1.18
+     - 0.71
+     - 0.41
+     - 0.28
+   * - misaligned by three symbols
+     - 1.54
+     - 1.19
+     - 0.71
+     - 0.40
      - 0.28
    * - carrier phase offset of pi/8
-     - 0 to 0.25
-   * - saturated random input
-     - 2.4
+     - 0.00
+     - 0.02
+     - 0.11
+     - 0.20
+     - 0.25
+
+Saturated random input grows by 2.41 per step. The three offsets grow at
+nearly the same rate at every noise level, so one threshold serves all of
+them.
 
 The monitor shares the minimum tree of the traceback start state. It sums the
 growth over windows of 2^(k+4) valid steps (16 to 2^19) and compares each sum
@@ -498,8 +526,8 @@ with the threshold. A window of 16 steps lasts at least 200 ns, longer than
 the 120 ns that the ring needs to take a result, so every result reaches the
 ring. A misaligned block is told apart from noise reliably only over long
 windows and above about 10 dB. The default window is 1,024 steps with a
-threshold of 576, about 0.56 units per step, between the aligned and the
-misaligned rates at 12 dB.
+threshold of 576, about 0.56 units per step, between the aligned rate (0.15)
+and the rate of every offset (0.71) at 12 dB.
 
 Note that a carrier phase error cannot be seen in this growth. The code is
 transparent to rotations by multiples of pi/4, which the precoding removes.

@@ -21,6 +21,7 @@ from .trellis import (GROUP, INPUTS, NEXT, PRED, STATES, SUBSET, bit, encoder_st
 CASE_FILES = ("input.hex", "expect.hex", "sent.hex", "windows.hex", "params.hex")
 CASE_DIGITS = {"input.hex": 11, "expect.hex": 3, "sent.hex": 3, "windows.hex": 7, "params.hex": 8}
 WINDOW_START = {"reset_b": 20}
+MISALIGNED_CASES = ("monitor_misaligned", "monitor_misaligned_2", "monitor_misaligned_3")
 
 
 class CheckError(Exception):
@@ -254,9 +255,10 @@ def check_case_files(folder):
     folder = Path(folder)
     names = sorted(p.name for p in folder.iterdir() if p.is_dir())
     expected_names = sorted(["workload", "remerge", "gaps", "reset_a", "reset_b", "monitor_aligned",
-                             "monitor_misaligned", "monitor_rotated", "monitor_alternating",
-                             "extremes"] + [f"rotation_{k}" for k in range(cases.ROTATIONS)])
+                             "monitor_rotated", "monitor_alternating", "extremes"]
+                            + list(MISALIGNED_CASES) + [f"rotation_{k}" for k in range(cases.ROTATIONS)])
     expect(names == expected_names, f"case folders {names}")
+    default_growths = []
     for name in names:
         files = {f: read_hex(folder / name / f, CASE_DIGITS[f]) for f in CASE_FILES}
         params = files["params.hex"]
@@ -294,8 +296,20 @@ def check_case_files(folder):
             expect(differences == 0, f"{name}: noise-free case not decoded exactly")
         if name == "monitor_aligned":
             expect(not any(flags), f"{name}: flagged windows")
-        if name == "monitor_misaligned":
+        if name in MISALIGNED_CASES:
             expect(any(flags), f"{name}: no flagged window")
+
+        # The whole case is one window at the default window code, and the testbench expects
+        # the sum of the 16-step growths there, flagged for every offset.
+        if name == "monitor_aligned" or name in MISALIGNED_CASES:
+            total = sum(word & 0xFFFFFF for word in files["windows.hex"])
+            wanted = [(int(name in MISALIGNED_CASES), total)]
+            default = Decoder(window_code=cases.DEFAULT_WINDOW,
+                              threshold=cases.DEFAULT_THRESHOLD).run(valid, data)
+            expect(default.windows == wanted,
+                   f"{name}: default window and threshold give (flag, growth) {default.windows}, "
+                   f"expected {wanted}")
+            default_growths.append(f"{name} {total}")
         if name == "monitor_alternating":
             expect(flags == [k % 2 for k in range(len(flags))], f"{name}: flags do not alternate")
         if name.startswith("rotation_"):
@@ -314,7 +328,9 @@ def check_case_files(folder):
             expect(any(page[0] == 0 and page[1] == 1 for page in pages), f"{name}: no bubble at a page start")
             expect(longest >= 200, f"{name}: longest gap {longest}")
     return (f"{len(names)} case folders parse and equal the model's decoding "
-            f"(extremes reach candidate difference {extremes[0]} and spread {extremes[1]})")
+            f"(extremes reach candidate difference {extremes[0]} and spread {extremes[1]}; "
+            f"growth over the default window, threshold {cases.DEFAULT_THRESHOLD}: "
+            f"{', '.join(default_growths)})")
 
 
 def check_case_regeneration(folder):

@@ -86,7 +86,8 @@ def growth_tasks(steps):
     for esn0 in (None, 16.0, 12.0, 9.0, 6.0):
         name = "noise-free" if esn0 is None else f"{esn0:.0f} dB"
         tasks.append((f"aligned, {name}", 60, steps, (esn0,)))
-        tasks.append((f"misaligned by 1, {name}", 61, steps, (esn0, 0.0, 1)))
+        for shift in (1, 2, 3):
+            tasks.append((f"misaligned by {shift}, {name}", 61, steps, (esn0, 0.0, shift)))
         tasks.append((f"rotated by pi/8, {name}", 62, steps, (esn0, math.pi / 8)))
     tasks.append(("saturated random", 63, steps, "saturated"))
     return tasks
