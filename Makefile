@@ -125,7 +125,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.inputs
 # Each stage reads the database of the one before and writes its own .odb and .def.
 LAYOUT_COMMON = flow/setup.tcl flow/config.tcl flow/dont_use.tcl $(CONSTRAINTS)/burwell_vd.func.sdc $(SRAM_LIBS) $(LAYOUT_INPUTS)
 floorplan_inputs = flow/floorplan.tcl $(wildcard flow/pdn.tcl flow/scan_insert.tcl) $(BUILD)/synth.v
-place_inputs = flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(BUILD)/floorplan.odb
+place_inputs = flow/place.tcl flow/congestion_map.tcl $(wildcard flow/scan_stitch.tcl) $(BUILD)/floorplan.odb
 cts_inputs = flow/cts.tcl flow/macro_leaves.tcl $(BUILD)/place.odb
 route_inputs = flow/route.tcl flow/detailed_route.tcl $(BUILD)/cts.odb $(SRAM_LEFS)
 eco_inputs = flow/eco.tcl flow/detailed_route.tcl $(BUILD)/route.odb

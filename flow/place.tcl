@@ -174,53 +174,9 @@ global_route -congestion_report_file $reports/congestion.rpt -congestion_iterati
 estimate_parasitics -global_routing
 
 # Congestion map
-# Each gcell's capacity and usage by direction, with the macros and the ACS
-# columns, for the picture of the map.
-set grid [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
-lappend grid_x [[$block getDieArea] xMax]
-lappend grid_y [[$block getDieArea] yMax]
-set horizontal {}
-set vertical {}
-foreach layer [[$db getTech] getLayers] {
-  if {[$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= 4} {
-    if {[$layer getDirection] eq "HORIZONTAL"} {
-      lappend horizontal $layer
-    } else {
-      lappend vertical $layer
-    }
-  }
-}
-set map [open $reports/congestion.tsv w]
-puts $map "# gcell x0 y0 x1 y1 horizontal_capacity horizontal_usage vertical_capacity vertical_usage (um, tracks)"
-foreach inst [$block getInsts] {
-  if {[$inst isBlock]} {
-    set box [$inst getBBox]
-    puts $map "macro [$inst getName] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
-  }
-}
-foreach column $columns {
-  lassign $column name x0 y0 x1 y1
-  puts $map "region $name [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]"
-}
-for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
-  for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
-    set line [list gcell [ord::dbu_to_microns [lindex $grid_x $i]] [ord::dbu_to_microns [lindex $grid_y $j]] \
-      [ord::dbu_to_microns [lindex $grid_x $i+1]] [ord::dbu_to_microns [lindex $grid_y $j+1]]]
-    foreach layers [list $horizontal $vertical] {
-      set capacity 0
-      set usage 0
-      foreach layer $layers {
-        set capacity [expr {$capacity + [$grid getCapacity $layer $i $j]}]
-        set usage [expr {$usage + [$grid getUsage $layer $i $j]}]
-      }
-      lappend line $capacity $usage
-    }
-    puts $map [join $line " "]
-  }
-}
-close $map
+# The map keeps the ACS columns as regions.
+source flow/congestion_map.tcl
+write_congestion_map $block $reports/congestion.tsv $columns
 
 # Reports
 report_design_area

@@ -200,3 +200,11 @@ typical-only SRAM views, so it is an estimate.
      - n/a
      - 0 (KLayout deck), LVS clean
      - layouts identical to route-8, eco1-1 and eco2-1
+   * - `congestion-2 <congestion-2.rst>`_
+     - routing of the base in a scratch build (routability target 0.9 in the second placement pass); base unchanged
+     - +0.21 (after routing)
+     - 0
+     - +0.09
+     - 5 tracks on 5 edges before detailed routing, as in route-8
+     - 0
+     - 44.5% of the free area, wire length +2%

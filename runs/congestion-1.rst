@@ -30,7 +30,9 @@ full over its whole height.
    :width: 560
 
 ``route-8``, the base as built now: the south end of the middle columns is
-still the fullest place, and the front end and the channels have room.
+still the fullest place, and the front end and the channels have room. This
+map was drawn again over met1 to met4 in ``congestion-2``; the map of
+``route-2`` above leaves out met4.
 
 Causes
 ------
@@ -141,7 +143,9 @@ then called for (``cts-3``) brought the count back to 6 tracks on five
 single edges in the same part of the array (``route-8``). Detailed routing
 therefore still starts with overflow at the adjusted capacity, every edge
 with free tracks, and the item stays in ``signoff/pending`` with 6 tracks on
-the layout of the base and 2 as the best seen. The router's own estimate of what
+the layout of the base and 2 as the best seen. ``congestion-2`` lists the
+nets on those edges (no clock-gate copy among them) and records a fourth
+attempt. The router's own estimate of what
 detailed routing can fill reads 114% in the tightest 28 um window and 0.8%
 of the die above 100%, up from 103% and 0.1% in ``route-2``, because the
 global route now packs the array as tightly as the detailed router has
