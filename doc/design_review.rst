@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and each of them worked concrete cases through it.
 A second review of the plan and the requirements added four cases on the
 survivor memory and the crossings. Every case below held for the plan as it
-then stood, and the plan was changed. The last column names the test or the
+then stood, and the plan was changed, except in the review of the phase-flag
+plan at the end, after which that plan was withdrawn. The last column names the test or the
 run that shows the fix.
 
 First review
@@ -189,3 +190,109 @@ Second review
        synchronizer running from the first cycle, and any later toggle change
        reloads. The held data paths are bounded below that wait.
      - Bench run ``config_race``, and the held-data bound in the constraints.
+
+Review of the phase-flag plan
+-----------------------------
+
+The plan for a third functional change added a carrier-phase flag: the
+growth of the un-normalized path metric (the block flag's growth plus each
+step's subtracted minimum) summed over the monitor's window, compared in the
+ring node with a 28-bit threshold, and shown as ``STATUS`` bit 3 with four
+threshold and four result registers. It was reviewed before any RTL by a
+reviewer who had only the requirements and the plan. Finding 17 holds for
+any threshold on this measure, so the plan was withdrawn and no RTL was
+written. The other findings are kept for a future measure, with the study
+rows that show them (monitor study of the reference model).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 17
+     - The measure follows the input amplitude more than the phase. At 12 dB
+       the threshold sits 441 (0.4%) from both the aligned and the pi/8
+       windows, and the rate falls by about 11 per step for each unit of
+       amplitude. Aligned input at amplitude 11.75 is flagged in every
+       window, pi/8 input at 12.25 in none, and a gain control that holds
+       signal plus noise power gives 11.64 at 12 dB, where every aligned
+       window is flagged.
+     - serious
+     - Plan withdrawn. The requirements give no amplitude tolerance, and the
+       specification now states that no threshold on path-metric growth
+       flags a phase error over the operating range.
+     - Monitor study, tables "12 dB by amplitude" and "Gain control holding
+       signal plus noise"; specification, "Alignment monitor".
+   * - 18
+     - The plan does not say what the subtracted minimum is for an erased
+       step. Kept from the received symbols, an erased fade of zero input
+       adds 256 against about 120, and 12 such steps in a window flag 6 of
+       16 aligned windows; forced to zero, 8 erased steps hide pi/8 in 5 of
+       16 windows.
+     - serious
+     - None needed once the plan is withdrawn; a future measure must define
+       erased steps.
+     - Scratch model runs of the review (12 and 16 erased steps per
+       window); not part of the committed study.
+   * - 19
+     - Clean input is flagged. The diagonal points round to (8, 8) at
+       amplitude 12, so noise-free aligned input gives 124.00 per step
+       against 120.01 at 12 dB, above the threshold, and the noise-free
+       rotations run would fail a phase check.
+     - serious
+     - Plan withdrawn; stated in the specification.
+     - Monitor study, noise-free table (256 of 256 aligned windows over the
+       threshold).
+   * - 20
+     - A 28-bit threshold written one byte at a time has no stated outcome
+       for a result taken between the writes, for a write in the capture
+       cycle, or for reads of ``STATUS`` and the result bytes while a
+       result arrives.
+     - moderate
+     - Not taken up; the plan is withdrawn.
+     - None.
+   * - 21
+     - The delay of the subtracted minimum is given as four stages in one
+       place and seven in another, and a misalignment by one step moves P by
+       about 10 in 123,000, which no threshold test sees.
+     - moderate
+     - Not taken up; a future change needs an exact comparison of P with
+       the model at window edges, across bubbles and a configuration load.
+     - None.
+   * - 22
+     - The default threshold fits only the default window: at code 7 every
+       aligned window is flagged, at code 4 no pi/8 window is.
+     - moderate
+     - Not taken up; the study gives the separation per window code.
+     - Monitor study, separation table.
+   * - 23
+     - Comparing the core's held sum with the ring's threshold in the
+       capture cycle puts a 28-bit comparator across the crossing, outside
+       the held-data bound and the crossing scheme.
+     - moderate
+     - Not taken up; capture first, then compare.
+     - None.
+   * - 24
+     - The planned pi/16 check has no pass condition (140 of 256 windows
+       over the threshold at 12 dB), and the exception for the first window
+       after reset has no transient behind it.
+     - minor
+     - Not taken up.
+     - Monitor study, 12 dB table.
+   * - 25
+     - The phase result has no sticky bit although the reason for the
+       block flag's sticky bit applies to it.
+     - minor
+     - Not taken up.
+     - None.
+   * - 26
+     - The plan gives no count of existing instances that the change would
+       move or resize, and no route for the 9-bit minimum from the branch
+       metric unit past the ACS array.
+     - minor
+     - Not taken up.
+     - None.

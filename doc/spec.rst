@@ -535,6 +535,98 @@ A point rotated by pi/8 lies halfway between a codeword and its rotation by
 pi/4, which is also a codeword, and the normalization removes the distance
 that both share, so the growth stays at the aligned rate.
 
+The path metric before normalization does see a rotated carrier, since it is
+the kept metric plus the smallest subset metric that the branch metric unit
+takes away at every step. The monitor study of the reference model measures
+its growth, g plus the subtracted minimum shifted right by 6 (about 120 units
+per step), summed over the same windows, with 262,144 steps per input:
+
+.. list-table:: Un-normalized growth per valid step, at amplitude 12
+   :header-rows: 1
+
+   * - Input
+     - Noise-free
+     - 16 dB
+     - 14 dB
+     - 12 dB
+     - 10 dB
+     - 6 dB
+   * - aligned
+     - 124.00
+     - 119.84
+     - 119.89
+     - 120.01
+     - 120.06
+     - 118.21
+   * - rotated by pi/16
+     - 120.00
+     - 122.31
+     - 122.17
+     - 121.58
+     - 120.82
+     - 118.39
+   * - rotated by pi/8
+     - 128.00
+     - 125.37
+     - 124.24
+     - 122.96
+     - 121.57
+     - 118.43
+   * - misaligned by one symbol
+     - 125.52
+     - 121.01
+     - 120.80
+     - 120.54
+     - 120.16
+     - 118.26
+
+At amplitude 12 and the default window, a threshold of 124,441 (121.52 per
+step) lies 441 above the largest aligned window from 12 to 16 dB and 441
+below the smallest pi/8 window at 12 dB. Nothing separates pi/8 at 10 dB and
+below at this window, and clean input is flagged, because its diagonal
+points round to (8, 8) and fit worse than noisy ones. The growth of the
+subtracted minimum alone behaves the same way, since it is almost all of the
+un-normalized growth.
+
+The measure follows the input amplitude more than the phase. Each symbol
+metric is a correlation, so the rate falls by about 11 units per step for
+each unit of amplitude:
+
+.. list-table:: Un-normalized growth per valid step at 12 dB, and windows over 124,441 of 256
+   :header-rows: 1
+
+   * - Amplitude
+     - Aligned
+     - Rotated by pi/8
+   * - 11.75
+     - 122.75 (256)
+     - 125.66 (256)
+   * - 11.95
+     - 120.57 (1)
+     - 123.50 (256)
+   * - 12.00
+     - 120.01 (0)
+     - 122.96 (256)
+   * - 12.05
+     - 119.45 (0)
+     - 122.42 (255)
+   * - 12.25
+     - 117.34 (0)
+     - 120.35 (0)
+
+An amplitude 2% low makes aligned input look like pi/8 at the right
+amplitude, and the threshold keeps its margins only while the amplitude
+stays within 0.4% of 12. A gain control that holds signal plus noise at the
+power of amplitude 12 gives an amplitude of 11.64 at 12 dB, where every
+aligned window is flagged, and 11.85 at 16 dB, where 111 of 256 are. The
+amplitude of 12 is a scale that the metrics are sized for, not a tolerance
+that the demodulator guarantees, and no gain control holds 0.4% over noise,
+so no threshold on path-metric growth flags a carrier phase error over the
+operating range. The monitor therefore flags the block alignment only. A
+phase flag would need a measure that scales with the amplitude, such as the
+gap between the two best subset metrics of a step, which a rotation by pi/8
+closes.
+
 
 Clocks, resets and modes
 ------------------------

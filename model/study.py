@@ -1,18 +1,20 @@
-"""Worst-case search of the modulo bound, and the decoding cost of the branch-metric clip.
+"""Worst-case search of the modulo bound, the decoding cost of the branch-metric clip, and the monitor rates.
 
     python3 -m model.study --out build/model/study.txt --workers 4
 """
 
 import argparse
+import functools
 import math
 import multiprocessing
 import time
 
 import numpy as np
 
-from .decoder import Decoder
+from .decoder import PRED_TABLE, SUBSET_TABLE, Decoder
 from .search import random_inputs, worst_case
-from .transmitter import Transmitter, awgn, pack, unpack
+from .transmitter import AMPLITUDE, Transmitter, awgn, pack, unpack
+from .trellis import STATES
 
 SEED = 5208
 DIFFERENCE_BOUND = 60
@@ -93,6 +95,203 @@ def growth_tasks(steps):
     return tasks
 
 
+# Phase flag
+
+PHASE_STEPS = 1 << 18
+PHASE_WINDOWS = (1024, 2048, 4096)
+PHASE_SNRS = (None, 16.0, 14.0, 12.0, 10.0, 9.0, 6.0)
+PHASE_INPUTS = (
+    ("aligned", 0.0, 0),
+    ("rotated by pi/16", math.pi / 16, 0),
+    ("rotated by pi/8", math.pi / 8, 0),
+    ("misaligned by 1", 0.0, 1),
+    ("misaligned by 2", 0.0, 2),
+    ("misaligned by 3", 0.0, 3),
+    ("rotated by pi/4", math.pi / 4, 0),
+)
+PHASE_AMPLITUDES = (11.5, 11.75, 11.95, 12.05, 12.25, 12.5)
+
+
+def power_held_amplitude(esn0):
+    """Signal amplitude when a gain control holds signal plus noise at the power of amplitude 12."""
+    return AMPLITUDE / math.sqrt(1 + 10 ** (-esn0 / 10))
+
+
+PHASE_POWER_HELD = (12.0, 16.0)
+
+
+@functools.lru_cache(maxsize=2)
+def phase_points(seed, steps):
+    words = [int(w) for w in np.random.default_rng(seed).integers(0, 2048, steps + 1)]
+    return Transmitter().send(words)[0].reshape(-1)
+
+
+def phase_input(seed, point):
+    _, number, esn0, phase, misalign, amplitude = point
+    stream = phase_points(seed, PHASE_STEPS)[misalign:misalign + 4 * PHASE_STEPS]
+    return pack(*awgn(stream, esn0, np.random.default_rng([seed, number]), amplitude, phase))
+
+
+def step_terms(streams, chunk=16384):
+    """Growth g of the smallest kept metric and subtracted minimum m of every step.
+
+    The streams run side by side in true arithmetic from zero metrics, as the
+    decoder does after reset. The minimum does not depend on how ties are
+    broken, so g equals the modulo decoder's growth.
+    """
+    decoder = Decoder()
+    count, steps = len(streams), len(streams[0])
+    bm = np.zeros((count, steps, 16), dtype=np.int16)
+    smallest = np.zeros((count, steps), dtype=np.int64)
+    for k, data in enumerate(streams):
+        for start in range(0, steps, chunk):
+            rows, _, subset_metric = decoder.metrics(data[start:start + chunk])
+            bm[k, start:start + chunk] = rows
+            smallest[k, start:start + chunk] = subset_metric.min(axis=1) >> decoder.shift
+
+    growth = np.zeros((count, steps), dtype=np.int64)
+    metric = np.zeros((count, STATES), dtype=np.int64)
+    for t in range(steps):
+        metric = (metric[:, PRED_TABLE] + bm[:, t][:, SUBSET_TABLE]).min(axis=2)
+        growth[:, t] = metric.min(axis=1)
+        metric -= growth[:, t, None]
+    return growth, smallest
+
+
+def phase_run(task):
+    seed, points = task
+    growth, smallest = step_terms([phase_input(seed, point) for point in points])
+    rows = []
+    for k, point in enumerate(points):
+        sums = {}
+        for window in PHASE_WINDOWS:
+            g = growth[k].reshape(-1, window).sum(axis=1)
+            m = smallest[k].reshape(-1, window).sum(axis=1)
+            sums[window] = (g + m, g, m)
+        rows.append((point, sums))
+    return rows
+
+
+def phase_agreement(task):
+    """The side-by-side growth sums against the decoder's own window results."""
+    seed, points, steps = task
+    mismatches = 0
+    for point in points:
+        data = phase_input(seed, point)[:steps]
+        result = Decoder(window_code=6).run([1] * steps, data)
+        growth, _ = step_terms([data])
+        g = growth[0].reshape(-1, 1024).sum(axis=1)
+        mismatches += [total for _, total in result.windows] != g.tolist()
+    return len(points), steps, mismatches
+
+
+def phase_points_list():
+    points = []
+    for esn0 in PHASE_SNRS:
+        for label, phase, misalign in PHASE_INPUTS:
+            points.append((label, len(points), esn0, phase, misalign, AMPLITUDE))
+    for amplitude in PHASE_AMPLITUDES:
+        for label, phase, misalign in (PHASE_INPUTS[0], PHASE_INPUTS[2]):
+            points.append((label, len(points), 12.0, phase, misalign, amplitude))
+    for esn0 in PHASE_POWER_HELD:
+        for label, phase, misalign in (PHASE_INPUTS[0], PHASE_INPUTS[2]):
+            points.append((label, len(points), esn0, phase, misalign, power_held_amplitude(esn0)))
+    return points
+
+
+def phase_tasks(seed):
+    points = phase_points_list()
+    groups = [points[k:k + 7] for k in range(0, 7 * len(PHASE_SNRS), 7)]
+    rest = points[7 * len(PHASE_SNRS):]
+    groups += [rest[k:k + 4] for k in range(0, len(rest), 4)]
+    return [(seed, group) for group in groups]
+
+
+def snr_name(esn0):
+    return "noise-free" if esn0 is None else f"{esn0:g} dB"
+
+
+def phase_report(rows, agreement):
+    table = {(point[0], point[2], point[5]): sums for point, sums in rows}
+    lines = ["", f"Phase sum P per window (growth g plus subtracted minimum m >> 6), "
+             f"{PHASE_STEPS:,} steps per input", ""]
+    checked, steps, mismatches = agreement
+    lines.append(f"Side-by-side sums against the decoder, {checked} inputs of {steps:,} steps: "
+                 f"{'equal' if not mismatches else f'{mismatches} DIFFER'}")
+
+    def largest(label, snrs, window=1024, amplitude=AMPLITUDE):
+        return max(int(table[(label, esn0, amplitude)][window][0].max()) for esn0 in snrs)
+
+    def smallest(label, snrs, window=1024, amplitude=AMPLITUDE):
+        return min(int(table[(label, esn0, amplitude)][window][0].min()) for esn0 in snrs)
+
+    aligned_top = largest("aligned", (12.0, 14.0, 16.0))
+    rotated_bottom = smallest("rotated by pi/8", (12.0,))
+    threshold = (aligned_top + rotated_bottom) // 2
+
+    def flagged(sums):
+        return int((sums[1024][0] > threshold).sum())
+
+    header = (f"{'input':18s} {'P/step':>7s} {'1,024 steps':>17s} {'flagged':>7s} "
+              f"{'4,096 steps':>17s} {'g/step':>6s} {'m/step':>7s}")
+
+    def row(label, sums):
+        p, g, m = sums[1024]
+        wide = sums[4096][0]
+        return (f"{label:18s} {p.sum() / PHASE_STEPS:7.2f} {p.min():8d} {p.max():8d} "
+                f"{flagged(sums):3d}/{len(p):3d} {wide.min():8d} {wide.max():8d} "
+                f"{g.sum() / PHASE_STEPS:6.3f} {m.sum() / PHASE_STEPS:7.2f}")
+
+    for esn0 in PHASE_SNRS:
+        lines += ["", f"Amplitude 12, {snr_name(esn0)} (smallest and largest window, and "
+                  f"windows over the default threshold)", header]
+        for label, _, _ in PHASE_INPUTS:
+            lines.append(row(label, table[(label, esn0, AMPLITUDE)]))
+
+    lines += ["", "12 dB by amplitude", f"{'amplitude':>9s} " + header]
+    for amplitude in sorted(PHASE_AMPLITUDES + (AMPLITUDE,)):
+        for label in ("aligned", "rotated by pi/8"):
+            lines.append(f"{amplitude:9.2f} " + row(label, table[(label, 12.0, amplitude)]))
+
+    lines += ["", "Gain control holding signal plus noise at the power of amplitude 12",
+              f"{'Es/N0':>6s} {'amplitude':>9s} " + header]
+    for esn0 in PHASE_POWER_HELD:
+        amplitude = power_held_amplitude(esn0)
+        for label in ("aligned", "rotated by pi/8"):
+            lines.append(f"{esn0:6g} {amplitude:9.2f} " + row(label, table[(label, esn0, amplitude)]))
+
+    lines += ["", "Subtracted minimum alone (m summed over 1,024 steps)",
+              f"{'Es/N0':>10s} {'input':18s} {'m/step':>7s} {'m smallest':>10s} {'m largest':>9s} "
+              f"{'P smallest':>10s} {'P largest':>9s}"]
+    for esn0 in PHASE_SNRS:
+        for label in ("aligned", "rotated by pi/8"):
+            p, _, m = table[(label, esn0, AMPLITUDE)][1024]
+            lines.append(f"{snr_name(esn0):>10s} {label:18s} {m.sum() / PHASE_STEPS:7.2f} "
+                         f"{m.min():10d} {m.max():9d} {p.min():10d} {p.max():9d}")
+
+    lines += ["", "Separation from aligned input (largest aligned window against the smallest "
+              "rotated one, and the midpoint)",
+              f"{'Es/N0':>10s} {'window':>6s} {'code':>4s} {'aligned':>8s} "
+              f"{'pi/16':>8s} {'gap':>6s} {'threshold':>9s} {'pi/8':>8s} {'gap':>6s} {'threshold':>9s}"]
+    for esn0 in PHASE_SNRS:
+        for window in PHASE_WINDOWS:
+            top = largest("aligned", (esn0,), window)
+            cells = []
+            for label in ("rotated by pi/16", "rotated by pi/8"):
+                bottom = smallest(label, (esn0,), window)
+                middle = str((top + bottom) // 2) if bottom > top else "none"
+                cells.append(f"{bottom:8d} {bottom - top:6d} {middle:>9s}")
+            lines.append(f"{snr_name(esn0):>10s} {window:6d} {int(math.log2(window)) - 4:4d} "
+                         f"{top:8d} " + " ".join(cells))
+
+    lines += ["", f"Threshold at amplitude 12: the largest aligned window at 12 to 16 dB is "
+              f"{aligned_top}, the smallest pi/8 window at 12 dB is {rotated_bottom}, so the "
+              f"midpoint is {threshold} ({threshold / 1024:.2f} per step), with margins of "
+              f"{threshold - aligned_top} below and {rotated_bottom - threshold} above. The "
+              f"windows over it in the tables above are counted against this threshold."]
+    return lines, not mismatches
+
+
 def search_tasks(steps):
     tasks = []
     for esn0 in (6.0, 16.0):
@@ -123,7 +322,11 @@ def main():
              for label, seed, steps, source in search_tasks(arguments.steps)]
     error_tasks = [(esn0, SEED + 100 + k, arguments.error_steps)
                    for k, esn0 in enumerate((11.5, 12.0, 12.5, 13.0))]
+    agreement_points = [point for point in phase_points_list()
+                        if point[2] == 12.0 and point[5] == AMPLITUDE and point[4] == 0][:3]
     with multiprocessing.Pool(arguments.workers) as pool:
+        phases = pool.map_async(phase_run, phase_tasks(SEED + 70), chunksize=1)
+        agreement = pool.apply_async(phase_agreement, ((SEED + 70, agreement_points, 8192),))
         searches = pool.map_async(search_run, tasks, chunksize=1)
         errors = pool.map_async(error_run, error_tasks, chunksize=1)
         growths = pool.map_async(growth_run, [(label, SEED + seed, steps, source)
@@ -132,6 +335,8 @@ def main():
         search_rows = [row for rows in searches.get() for row in rows]
         error_rows = [row for rows in errors.get() for row in rows]
         growth_rows = growths.get()
+        phase_rows = [row for rows in phases.get() for row in rows]
+        agreement_result = agreement.get()
 
     lines = ["Worst-case search (true arithmetic, shift 6)", ""]
     lines.append(f"{'input':46s} {'steps':>7s} {'clip':>4s} {'difference':>10s} {'spread':>6s} {'over 63':>7s}")
@@ -162,13 +367,15 @@ def main():
     lines += ["", "Monitor growth per valid step (clip 15, 1,024-step windows, 8,192 steps)", ""]
     for label, growth in growth_rows:
         lines.append(f"{label:46s} {growth:6.3f}")
+    phase_lines, phase_settled = phase_report(phase_rows, agreement_result)
+    lines += phase_lines
     lines += ["", f"Run time {time.time() - start:.0f} s with {arguments.workers} workers, "
               f"seed {SEED}."]
     text = "\n".join(lines) + "\n"
     with open(arguments.out, "w") as handle:
         handle.write(text)
     print(text, end="")
-    if verdict != "within":
+    if verdict != "within" or not phase_settled:
         raise SystemExit(1)
 
 
