@@ -1,12 +1,16 @@
 # Procedures of the functional-change stages
 
 # Extracted wires
-# The timer takes each corner's extraction through SPEF, as in the base.
+# Each round's layout goes through its DEF to OpenRCX, as in flow/final.tcl,
+# so that repairs are judged on the parasitics that sign-off extracts.
 proc extract_both_corners {prefix} {
   global final
-  foreach {scene rc} {slow max fast min} {
-    extract_parasitics -ext_model_file $final(rc_$rc)
-    write_spef ${prefix}_$scene.spef
+  write_def $prefix.def
+  set ::env(EXTRACT_DEF) $prefix.def
+  set ::env(EXTRACT_PREFIX) $prefix
+  set ::env(EXTRACT_RULES) [list slow $final(rc_max) fast $final(rc_min)]
+  exec {*}$::env(EXTRACTOR) flow/extract.tcl >& ${prefix}_extract.log
+  foreach scene {slow fast} {
     read_spef -corner $scene ${prefix}_$scene.spef
   }
 }

@@ -29,17 +29,19 @@ puts "Router violations: $markers"
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 puts "Antenna violations: $antennas"
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
 write_db $::env(BUILD)/final.odb
 write_def $::env(BUILD)/final.def
 
 # Timing on extracted wires
-# The timer takes an extraction through SPEF. The slow corner reads the
-# maximum RC rules and the fast one the minimum, as sign-off pairs them.
-foreach {scene rc} {slow max fast min} {
-  extract_parasitics -ext_model_file $final(rc_$rc)
-  write_spef $::env(BUILD)/final_$scene.spef
+# The layout is extracted by OpenRCX from the DEF, as sign-off extracts it,
+# since the router's own extraction put 5% more capacitance on the nets and
+# read setup 0.14 ns worse than sign-off on the same layout. The slow corner
+# takes the maximum RC rules and the fast one the minimum.
+set ::env(EXTRACT_DEF) $::env(BUILD)/final.def
+set ::env(EXTRACT_PREFIX) $::env(BUILD)/final
+set ::env(EXTRACT_RULES) [list slow $final(rc_max) fast $final(rc_min)]
+exec {*}$::env(EXTRACTOR) flow/extract.tcl >& $::env(BUILD)/final_extract.log
+foreach scene {slow fast} {
   read_spef -corner $scene $::env(BUILD)/final_$scene.spef
 }
 report_worst_slack -max

@@ -53,8 +53,11 @@ read_sdc $constraints/burwell_vd.func.sdc
 set_propagated_clock [all_clocks]
 set_drive 0 [all_inputs]
 
-extract_parasitics -ext_model_file $rules.$rc.calibre
-write_spef $views/burwell_vd_$corner.spef
+# The SPEF comes from OpenRCX on the final DEF, as in the final stage.
+set ::env(EXTRACT_DEF) $build/final.def
+set ::env(EXTRACT_PREFIX) $views/burwell_vd
+set ::env(EXTRACT_RULES) [list $corner $rules.$rc.calibre]
+exec {*}$::env(EXTRACTOR) flow/extract.tcl >& $views/extract_$corner.log
 read_spef $views/burwell_vd_$corner.spef
 write_timing_model -library_name burwell_vd_$corner $views/burwell_vd_$corner.lib
 

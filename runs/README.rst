@@ -208,3 +208,11 @@ typical-only SRAM views, so it is an estimate.
      - 5 tracks on 5 edges before detailed routing, as in route-8
      - 0
      - 44.5% of the free area, wire length +2%
+   * - `extract-1 <extract-1.rst>`_
+     - change stages rebuilt with OpenRCX, as in sign-off; sign-off of the timing only
+     - +0.16 / +0.11 / +0.11 (extracted), +0.1114 / +0.1105 (sign-off)
+     - 0
+     - +0.11 (extracted), +0.114 (sign-off)
+     - n/a (incremental)
+     - 0
+     - erasure change 58 cells added, sticky bit 45
