@@ -296,3 +296,38 @@ rows that show them (monitor study of the reference model).
      - minor
      - Not taken up.
      - None.
+
+Functional changes
+------------------
+
+A case found while testing the second functional change (sticky status
+bit), kept here because no test can show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 27
+     - The sticky bit's set term is gated by the ring's copy of the core
+       reset (``ring_core_rst_n``). The gate matters only in the first ring
+       edge of a core reset, the one edge at which the status receiver can
+       still take a result while its copy of the reset is low. By then
+       ``rst_n`` has already cleared ``status_flag`` through the core's own
+       reset synchronizer, which also asserts at once, and a new flag needs
+       a whole window of at least 16 steps. The set term is therefore 0 with
+       or without the gate, and no input sequence tells them apart in a
+       zero-delay simulation. In scan modes both resets are ``rst_n``
+       itself, so the same holds.
+     - minor
+     - The gate stays. In silicon the ring node can see its copy of the
+       reset before the core's reset tree clears ``status_flag``, and would
+       then set the bit from a result that it does not take.
+     - None can show it at RTL. Bench run ``sticky`` drives a core reset
+       into the capture edge and checks that the result neither counts nor
+       sets the bit; all twelve runs of the second change also pass on a
+       scratch copy with the gate removed.
