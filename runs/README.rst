@@ -216,3 +216,11 @@ typical-only SRAM views, so it is an estimate.
      - n/a (incremental)
      - 0
      - erasure change 58 cells added, sticky bit 45
+   * - `mutants-1 <mutants-1.rst>`_
+     - mutant check alone, seeds 1 to 21 (eco1) and 1 to 12 (eco2); changed logic drawn 16 times, all caught or proved equivalent
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 110 survivors in shared logic: 47 now caught, 59 equivalent, 4 open

@@ -126,3 +126,6 @@ Own checks on the same database (``make eco1-checks``): scan shift through
 all eight chains (chain 3 with 744 flops), the four-state run, the clock tree
 (insertion 3.219 ns, capture registers ahead of their macros) and the
 floorplan (utilization 44.4%) all pass.
+
+Further mutant draws on this change, with the seeds, the mutants drawn in
+its own logic and the verdict on every survivor, are in ``mutants-1``.

@@ -110,3 +110,6 @@ Own checks on the same database (``make eco2-checks``): scan shift through
 all eight chains (the ring chain with 114 flops), the four-state run, the
 clock tree (insertion 3.219 ns) and the floorplan (utilization 44.5%) all
 pass.
+
+Further mutant draws on this change, with the seeds, the mutants drawn in
+its own logic and the verdict on every survivor, are in ``mutants-1``.
