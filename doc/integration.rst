@@ -14,8 +14,14 @@ outline, the pins and the supply straps, so the sections below hold for each
 of them unless they say otherwise. Every layout figure names the run that it
 comes from. For the base these are ``route-8``, the routed layout that
 ``make final`` builds at commit 2df9203, and ``signoff-3``, its whole
-sign-off run. The revisions are ``eco1-1`` with its sign-off run
-``signoff-4`` and ``eco2-1`` with ``signoff-5``.
+sign-off run, which the release run of release 1.1 (``release-2``) repeated
+with the same layout and figures. The revisions of release 1.1 are
+``eco1-2`` and ``eco2-2``, each signed off in ``release-2``. They differ from
+the layouts of release 1.0 (``eco1-1`` with ``signoff-4`` and ``eco2-1``
+with ``signoff-5``) only in the repair buffers of the changes' own nets, since
+the change stages now judge their repairs on the same extraction as
+sign-off. Figures that name ``eco1-1`` or ``eco2-1`` were measured on those
+layouts and were not taken again.
 
 .. figure-source: signoff-3
 
@@ -40,29 +46,37 @@ nearest to their limits:
      - 138.25 ps
      - 150 ps at most
 
-.. figure-source: signoff-3, signoff-4, signoff-5
+.. figure-source: release-2
 
-The two functional changes pass too, ``eco1`` in ``signoff-4`` and ``eco2``
-in ``signoff-5`` (see "Revisions"). Release 1.0 is still not signed off as a
+The two functional changes pass too, ``eco1`` and ``eco2``, both in
+``release-2`` (see "Revisions"). Release 1.1 is still not signed off as a
 whole, because ``signoff/pending`` lists two open items:
 
-- The global route before detailed routing leaves 6 tracks over its adjusted
-  capacity on five single gcell edges of the ACS array in ``route-8``, on
-  which both changes are built. Every one of these edges has free tracks,
-  and detailed routing then routes with no violation. Three fixes were tried
-  and did not remove it (layer adjustments measured on the detailed routes,
-  padding in the ACS columns and a tighter density cap on the array).
-- The alignment monitor does not flag a carrier phase offset of pi/8. The
-  normalized path-metric growth then stays at the aligned rate (0 to 0.25
-  units per step in the reference model), so the testbench checks the
-  rotated case as not flagged. Flagging it needs a measure other than
-  path-metric growth.
+- The global route of ``route-8``, on which both changes are built, leaves 6
+  tracks over its adjusted capacity on six gcell edges of the ACS array, and
+  5 on five edges after the repairs, before detailed routing. Every one of
+  these edges has free tracks, and detailed routing then routes with no
+  violation. The tracks go to broadcasts between ACS units and long wires to
+  the monitor's tree and the decision registers. Four fixes were tried and
+  did not remove it (layer adjustments measured on the detailed routes,
+  padding in the ACS columns, a tighter density cap on the array and a lower
+  routability target for the cells that draw the long wires).
+- The alignment monitor flags a block misaligned by one, two or three 8PSK
+  symbols, but not a carrier phase offset of pi/8. The normalized growth
+  stays at the aligned rate, and the un-normalized growth separates pi/8
+  only while the input amplitude stays within 0.4% of 12 (specification,
+  "Alignment monitor"). The testbench checks the rotated case as not
+  flagged. A phase flag needs a measure other than path-metric growth, and
+  no third change was built.
 
 The hand-off views are built by ``make views`` into ``build/flow/views``,
 and by ``make eco1-views`` and ``make eco2-views`` into ``build/eco1/views``
-and ``build/eco2/views``, from the layouts ``route-8``, ``eco1-1`` and
-``eco2-1``. Each folder holds the same set of files, and the GDS of each is
-the one that its sign-off run judged.
+and ``build/eco2/views``, from the layouts ``route-8``, ``eco1-2`` and
+``eco2-2``. Each folder holds the same set of files, and the GDS of each is
+the one that its sign-off run judged. The SPEF views, and the timing models
+built on them, come from OpenRCX as sign-off extracts, so they differ
+slightly from those of release 1.0, which took the router's extraction
+(run record ``extract-1``).
 
 .. list-table::
    :header-rows: 1
@@ -501,7 +515,7 @@ reset sequencing above hold for each. What
 differs for the chip is the erasure input, one status bit, the timing models
 and, in ``eco2``, the reference register of the ring ports.
 
-.. figure-source: route-8, signoff-3, eco1-1, signoff-4, eco2-1, signoff-5
+.. figure-source: route-8, eco1-2, eco2-2, release-2
 
 .. list-table::
    :header-rows: 1
@@ -514,18 +528,18 @@ and, in ``eco2``, the reference register of the ring ports.
    * - Base
      - none, ``in_erase`` is not read
      - ``route-8``
-     - ``signoff-3``
-     - SIGNOFF PASS, 29 checks
+     - ``release-2``
+     - SIGNOFF PASS
    * - ``eco1``
      - ``in_erase`` is read
-     - ``eco1-1``
-     - ``signoff-4``
-     - SIGNOFF PASS, 30 checks
+     - ``eco1-2``
+     - ``release-2``
+     - SIGNOFF PASS
    * - ``eco2``
      - ``STATUS`` bit 2 is a sticky bit
-     - ``eco2-1``
-     - ``signoff-5``
-     - SIGNOFF PASS, 30 checks
+     - ``eco2-2``
+     - ``release-2``
+     - SIGNOFF PASS
 
 The two changes add the frozen check to the base's checks. It compares each
 layout with the one that the change starts from and finds no change to the
@@ -533,17 +547,17 @@ logic, clock tree, placement, pins, pin order or outline beyond the cells
 that the change lists. The figures that the changes move are these, with
 those of the base given in the sections above:
 
-.. figure-source: eco1-1, signoff-4, eco2-1, signoff-5
+.. figure-source: eco1-2, eco2-2, release-2
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``signoff-4`` (``eco1-1``)
-     - ``signoff-5`` (``eco2-1``)
+     - ``eco1-2`` (``release-2``)
+     - ``eco2-2`` (``release-2``)
    * - Setup slack, slow corner
-     - +0.113 ns
-     - +0.112 ns
+     - +0.111 ns
+     - +0.111 ns
    * - Hold slack, fast corner
      - +0.114 ns
      - +0.114 ns
@@ -552,7 +566,7 @@ those of the base given in the sections above:
      - 138.25 ps
    * - Port skew of ``clk``, slow corner
      - 0.254 ns (68 port registers)
-     - 0.254 ns (68 port registers)
+     - 0.255 ns (68 port registers)
    * - Port skew of ``ring_clk``, slow corner
      - 0.085 ns (66 port registers)
      - 0.091 ns (67 port registers)
@@ -569,7 +583,7 @@ those of the base given in the sections above:
      - 0
      - 10
    * - Spare cells used, cells added
-     - 75, 47
+     - 75, 58
      - 28, 45
 
 In both changes the worst setup path runs from a stage 5 metric register

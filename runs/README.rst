@@ -224,3 +224,11 @@ typical-only SRAM views, so it is an estimate.
      - n/a
      - n/a
      - 110 survivors in shared logic: 47 now caught, 59 equivalent, 4 open
+   * - `release-2 <release-2.rst>`_
+     - make signoff from a clean checkout of 7d4e07a (release 1.1): base and eco1 SIGNOFF PASS, eco2 failed one coverage run of a new bench check; both changes again on b5f4660; own checks pass
+     - +0.160 / +0.111 / +0.111 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - n/a
+     - 0 (KLayout deck), LVS clean
+     - layouts identical to route-8, eco1-2 and eco2-2

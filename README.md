@@ -15,63 +15,90 @@ macros in rows along the north and south edges, the front end and the ACS
 array in the band between them, and SV4 and SV5 at its east end (picture of
 `build/flow/final.def` from `scripts/layout_picture.tcl`, run `route-8`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 holds three revisions of the block, each laid out and run
-through the whole sign-off on its own:
+Release 1.1 holds three revisions of the block, each laid out and run
+through the whole sign-off on its own. Every functional change lives in the
+revision named beside it and in each revision after it:
 
 | Revision | Contents | Layout | Sign-off |
 | --- | --- | --- | --- |
-| base | the frozen design (RTL freeze, specification) | `route-8`, `make final` | `signoff-3`: **SIGNOFF PASS**, 29 checks |
-| eco1 | base plus erasures (`eco/eco1.patch`) | `eco1-1`, `make eco1` on the routed base | `signoff-4`: **SIGNOFF PASS**, 30 checks with the frozen table |
-| eco2 | eco1 plus the sticky status bit (`eco/eco2.patch`) | `eco2-1`, `make eco2` on the routed eco1 | `signoff-5`: **SIGNOFF PASS**, 30 checks with the frozen table |
+| base | the frozen design (RTL freeze, specification) | `route-8`, `make final` | `release-2`: **SIGNOFF PASS**, 29 checks (the lock check N/A in the clone) |
+| eco1 | base plus erasures (`eco/eco1.patch`) | `eco1-2`, `make eco1` on the routed base | `release-2`, run again on b5f4660: **SIGNOFF PASS**, 30 checks with the frozen table |
+| eco2 | eco1 plus the sticky status bit (`eco/eco2.patch`) | `eco2-2`, `make eco2` on the routed eco1 | `release-2`, run again on b5f4660: **SIGNOFF PASS**, 30 checks with the frozen table |
+
+There is no third change. A phase flag built on the growth of the
+un-normalized path metric was studied in the reference model and reviewed
+before any RTL, and withdrawn, because that growth follows the input
+amplitude more than the phase (see below and `doc/design_review.rst`).
+
+Since release 1.0 (commit e150cfb, which still builds it):
+
+- The monitor study, cases and bench cover blocks misaligned by one, two and
+  three 8PSK symbols, and the frozen design flags all three at the default
+  window and threshold.
+- The flow's own timing reads parasitics from OpenRCX, as sign-off does, in
+  place of the router's extraction, which read setup 0.14 ns worse
+  (`extract-1`). The base layout is unchanged; the erasure change rebuilt
+  with it stops its repairs after two rounds and adds 58 cells instead of 47
+  (`eco1-2`), and the sticky-bit change on it keeps its counts (`eco2-2`).
+- Further mutant draws on both changes drew the changed logic 16 times, and
+  the survivors in the shared logic got tests (`mutants-1`).
+- The cells on the last overflowing gcell edges were found, and a fourth
+  attempt at them made (`congestion-2`); the congestion maps now include
+  met4.
 
 Our own checks (scan shift through every chain, the four-state run, clock
 insertion and capture registers, floorplan and utilization) pass on all
 three layouts. The release is **not signed off** as a whole, because two
 items stay in `signoff/pending`:
 
-- The global route leaves 6 tracks over its adjusted capacity on five single
-  gcell edges of the ACS array before detailed routing (best seen: 2 tracks),
-  every edge with free tracks, and detailed routing then routes with no
-  violation. Measured layer adjustments, padding in the ACS columns and a
-  tighter density cap on the array took it from 177 tracks (run record
-  `congestion-1`).
-- A carrier phase offset of pi/8 does not show in normalized path-metric
-  growth, so the monitor flags a misaligned 4D block but not a rotated phase
-  (specification, "Alignment monitor"). The code is transparent to
-  rotations by multiples of pi/4, which the bench run `rotations` checks.
+- Global routing: 6 tracks over the adjusted capacity on six gcell edges of
+  the ACS array, 5 on five edges after the repairs (best seen: 2 tracks in
+  `route-7`), one track each and every edge with free tracks; detailed
+  routing then routes with no violation. The tracks go to broadcasts between
+  ACS units and long wires to the monitor's tree and the decision registers.
+  Four fixes were tried: measured layer adjustments, padding in the ACS
+  columns, a tighter density cap on the array, and a lower routability
+  target for the cells that draw the long wires (`congestion-1`,
+  `congestion-2`).
+- Carrier phase: the monitor flags a misaligned block but not a carrier
+  rotated by pi/8. Three path-metric measures were studied: the normalized
+  growth stays at the aligned rate, and the growth of the un-normalized
+  metric, or of the subtracted minimum alone, separates pi/8 at 12 dB only
+  while the input amplitude stays within 0.4% of 12 (specification,
+  "Alignment monitor"). A phase flag needs a measure outside path-metric
+  growth, which the requirements do not provide for.
 
-The figures below come from the layouts that commit e150cfb builds and the
-sign-off runs named beside them (records in `runs/`). The release run,
-`make signoff` from a clean checkout of that commit (`release-1`), rebuilt
-all three layouts byte for byte, gave SIGNOFF PASS for each with the record
-check, and passed our own checks on each. Later commits add documents,
-records and the script that measures clock insertion for the integration
-notes, and put the procedures that both change stages share in one file;
-rebuilt with it, both changes give the same final DEFs.
+The figures below come from the layouts that commit 7d4e07a builds and the
+release run `release-2` (`make signoff` from a clean checkout of that
+commit), with our own checks of each layout in the same run. In that run one
+coverage run of the sticky-bit change failed on a new bench check whose
+random window was too short; commit b5f4660 lengthens it, and both changes
+then ran the whole sign-off again in the same clone, with the same layouts.
+Later commits add records and documents only.
 
 | Target (specification) | Limit | base | eco1 | eco2 | Run |
 | --- | --- | --- | --- | --- | --- |
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +0.160 ns | +0.113 ns | +0.112 ns | signoff-3, -4, -5 |
-| Hold at every corner, both modes | slack >= 0 | +0.114 ns (ff) | +0.114 ns | +0.114 ns | signoff-3, -4, -5 |
-| Ring clock, scan shift | 40 ns, 50 ns | met | met | met | signoff-3, -4, -5 |
-| Port budgets and port skew | as locked | met, skew 0.251 ns of 0.5 | met, 0.254 ns | met, 0.254 ns | signoff-3, -4, -5 |
-| Clock-pin slew, typical corner | 150 ps | 138.3 ps | 138.3 ps | 138.3 ps | signoff-3, -4, -5 |
-| Slew, capacitance, fanout | Liberty and SDC | 19 of 19 | 19 of 19 | 19 of 19 | signoff-3, -4, -5 |
-| Clock insertion delay at every flop and macro pin, slow corner | 3.5 ns | 3.215 ns | 3.219 ns | 3.219 ns | route-8, eco1-1, eco2-1, own check |
-| No capture register clocked after its macro | margin >= 0 | 0.213 ns or more | passes | passes | own check |
-| Throughput | 880 Mbit/s | 880 Mbit/s | 880 Mbit/s | 880 Mbit/s | bench workload |
-| Latency | 290 cycles | 206 cycles | 206 cycles | 206 cycles | bench workload |
-| Die area (outline goal) | at most 4,425,000 um2 | 4,334,785 um2, 2,629.8 x 1,648.3 um (1.60:1) | same outline | same outline | signoff-3 goals |
-| Utilization of the area left by macros and halos | 44% (43% to 45%) | 44.4% | 44.4% | 44.5% | own check |
-| Signal layers | met1 to met4 | met1 to met4, met5 supply only | same | same | signoff-3, -4, -5 |
-| Static IR drop per rail, 8 mW per macro | 3% | 0.39% (6.99 mV) | 0.39% | 0.39% | signoff-3, -4, -5 |
-| Power, workload, typical corner | none | 212.2 mW | 212.7 mW | 212.8 mW | signoff-3, -4, -5 |
-| Moved or resized start cells | at most 200 | n/a | 0 | 3 moved, 7 removed | eco1-1, eco2-1 |
-| DRC and LVS | clean | 0 markers, LVS clean | clean | clean | signoff-3, -4, -5 |
-| Bench coverage (lines, branches) | 90% | 100%, 99.3% | 100%, 99.4% | 100%, 99.4% | signoff-3, -4, -5 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30, 20 | 30, 20 | signoff-3, -4, -5 |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +0.160 ns | +0.111 ns | +0.111 ns | release-2 |
+| Hold at every corner, both modes | slack >= 0 | +0.114 ns (ff) | +0.114 ns | +0.114 ns | release-2 |
+| Ring clock, scan shift | 40 ns, 50 ns | met | met | met | release-2 |
+| Port budgets and port skew | as locked | met, skew 0.251 ns of 0.5 | met, 0.254 ns | met, 0.255 ns | release-2 |
+| Clock-pin slew, typical corner | 150 ps | 138.3 ps | 138.3 ps | 138.3 ps | release-2 |
+| Slew, capacitance, fanout | Liberty and SDC | 19 of 19 | 19 of 19 | 19 of 19 | release-2 |
+| Clock insertion delay at every flop and macro pin, slow corner | 3.5 ns | 3.215 ns | 3.218 ns | 3.219 ns | release-2, own check |
+| No capture register clocked after its macro | margin >= 0 | 0.213 ns or more | passes | passes | release-2, own check |
+| Throughput | 880 Mbit/s | 880 Mbit/s | 880 Mbit/s | 880 Mbit/s | release-2, bench workload |
+| Latency | 290 cycles | 206 cycles | 206 cycles | 206 cycles | release-2, bench workload |
+| Die area (outline goal) | at most 4,425,000 um2 | 4,334,785 um2, 2,629.8 x 1,648.3 um (1.60:1) | same outline | same outline | release-2 goals |
+| Utilization of the area left by macros and halos | 44% (43% to 45%) | 44.4% | 44.4% | 44.5% | release-2, own check |
+| Signal layers | met1 to met4 | met1 to met4, met5 supply only | same | same | release-2 |
+| Static IR drop per rail, 8 mW per macro | 3% | 0.39% (6.99 mV) | 0.39% | 0.39% | release-2 |
+| Power, workload, typical corner | none | 212.2 mW | 212.7 mW | 212.8 mW | release-2 |
+| Moved or resized start cells | at most 200 | n/a | 0 (58 added) | 3 moved, 7 removed (45 added) | eco1-2, eco2-2 (extract-1) |
+| DRC and LVS | clean | 0 markers, LVS clean | clean | clean | release-2 |
+| Bench coverage (lines, branches) | 90% | 100%, 99.3% | 100%, 100% | 100%, 100% | release-2 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30, 20 | 30, 20 | release-2; further draws in mutants-1 |
 
 SRAM timing, power and IR drop rest on the macros' typical-only views, so
 their figures are estimates. The RTL of the base is frozen at commit 9b44ec3
