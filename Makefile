@@ -131,7 +131,7 @@ place_inputs = flow/place.tcl flow/congestion_map.tcl $(wildcard flow/scan_stitc
 cts_inputs = flow/cts.tcl flow/macro_leaves.tcl $(BUILD)/place.odb
 route_inputs = flow/route.tcl flow/detailed_route.tcl $(BUILD)/cts.odb $(SRAM_LEFS)
 eco_inputs = flow/eco.tcl flow/detailed_route.tcl $(BUILD)/route.odb
-final_inputs = flow/final.tcl flow/extract.tcl flow/macro_leaves.tcl $(BUILD)/eco.odb
+final_inputs = flow/final.tcl flow/extract.tcl flow/extract_run.tcl flow/macro_leaves.tcl $(BUILD)/eco.odb
 
 floorplan place cts route eco final: %: $(BUILD)/%.odb
 final: $(BUILD)/final.gds
@@ -210,7 +210,7 @@ else
 views: $(VIEW_FILES) eco1-views eco2-views
 endif
 
-$(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl flow/extract.tcl $(CONSTRAINTS)/burwell_vd.func.sdc
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl flow/extract.tcl flow/extract_run.tcl $(CONSTRAINTS)/burwell_vd.func.sdc
 	@mkdir -p $(@D)
 	CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -n 20 $(VIEWS)/$*.log; exit 1; }
 
@@ -253,7 +253,7 @@ $(foreach revision,eco1 eco2,$(revision)-checks): %-checks: %
 	$(call ECO_MAKE,$*) CHECKS=build/$*/checks CHECK_STAGE=final own-checks
 
 ifdef ECO
-$(BUILD)/eco.inputs: flow/$(ECO).tcl flow/eco_count.tcl flow/eco_common.tcl flow/extract.tcl flow/detailed_route.tcl $(LAYOUT_COMMON) $(ECO_INPUTS) $(START) $(ECO_NETLIST_$(ECO)) FORCE
+$(BUILD)/eco.inputs: flow/$(ECO).tcl flow/eco_count.tcl flow/eco_common.tcl flow/extract.tcl flow/extract_run.tcl flow/detailed_route.tcl $(LAYOUT_COMMON) $(ECO_INPUTS) $(START) $(ECO_NETLIST_$(ECO)) FORCE
 	$(call hash_inputs,$(ECO) START=$(START) THREADS=$(THREADS))
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	START=$(START) $(LAYOUT) flow/$(ECO).tcl > $(BUILD)/eco.log 2>&1 || { tail -n 30 $(BUILD)/eco.log; exit 1; }

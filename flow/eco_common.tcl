@@ -1,15 +1,14 @@
 # Procedures of the functional-change stages
 
+source flow/extract_run.tcl
+
 # Extracted wires
 # Each round's layout goes through its DEF to OpenRCX, as in flow/final.tcl,
 # so that repairs are judged on the parasitics that sign-off extracts.
 proc extract_both_corners {prefix} {
   global final
   write_def $prefix.def
-  set ::env(EXTRACT_DEF) $prefix.def
-  set ::env(EXTRACT_PREFIX) $prefix
-  set ::env(EXTRACT_RULES) [list slow $final(rc_max) fast $final(rc_min)]
-  exec {*}$::env(EXTRACTOR) flow/extract.tcl >& ${prefix}_extract.log
+  extract_openrcx $prefix.def $prefix [list slow $final(rc_max) fast $final(rc_min)]
   foreach scene {slow fast} {
     read_spef -corner $scene ${prefix}_$scene.spef
   }

@@ -37,10 +37,8 @@ write_def $::env(BUILD)/final.def
 # since the router's own extraction put 5% more capacitance on the nets and
 # read setup 0.14 ns worse than sign-off on the same layout. The slow corner
 # takes the maximum RC rules and the fast one the minimum.
-set ::env(EXTRACT_DEF) $::env(BUILD)/final.def
-set ::env(EXTRACT_PREFIX) $::env(BUILD)/final
-set ::env(EXTRACT_RULES) [list slow $final(rc_max) fast $final(rc_min)]
-exec {*}$::env(EXTRACTOR) flow/extract.tcl >& $::env(BUILD)/final_extract.log
+source flow/extract_run.tcl
+extract_openrcx $::env(BUILD)/final.def $::env(BUILD)/final [list slow $final(rc_max) fast $final(rc_min)]
 foreach scene {slow fast} {
   read_spef -corner $scene $::env(BUILD)/final_$scene.spef
 }

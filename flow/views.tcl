@@ -54,10 +54,8 @@ set_propagated_clock [all_clocks]
 set_drive 0 [all_inputs]
 
 # The SPEF comes from OpenRCX on the final DEF, as in the final stage.
-set ::env(EXTRACT_DEF) $build/final.def
-set ::env(EXTRACT_PREFIX) $views/burwell_vd
-set ::env(EXTRACT_RULES) [list $corner $rules.$rc.calibre]
-exec {*}$::env(EXTRACTOR) flow/extract.tcl >& $views/extract_$corner.log
+source flow/extract_run.tcl
+extract_openrcx $build/final.def $views/burwell_vd [list $corner $rules.$rc.calibre]
 read_spef $views/burwell_vd_$corner.spef
 write_timing_model -library_name burwell_vd_$corner $views/burwell_vd_$corner.lib
 
