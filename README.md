@@ -76,7 +76,9 @@ commit), with our own checks of each layout in the same run. In that run one
 coverage run of the sticky-bit change failed on a new bench check whose
 random window was too short; commit b5f4660 lengthens it, and both changes
 then ran the whole sign-off again in the same clone, with the same layouts.
-Later commits add records and documents only.
+Later commits add records and documents, and put the extraction call of the
+final stage, the change stages and the views in one procedure (d8898de), with
+which all three layouts rebuild to the same DEFs and SPEF.
 
 | Target (specification) | Limit | base | eco1 | eco2 | Run |
 | --- | --- | --- | --- | --- | --- |
