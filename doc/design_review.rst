@@ -6,7 +6,7 @@ requirements and the plan, and each of them worked concrete cases through it.
 A second review of the plan and the requirements added four cases on the
 survivor memory and the crossings. Every case below held for the plan as it
 then stood, and the plan was changed, except in the review of the phase-flag
-plan at the end, after which that plan was withdrawn. The last column names the test or the
+plan, after which that plan was withdrawn. The last column names the test or the
 run that shows the fix.
 
 First review
@@ -296,6 +296,118 @@ rows that show them (monitor study of the reference model).
      - minor
      - Not taken up.
      - None.
+
+Review of the erasure-switch plan
+---------------------------------
+
+The plan of the third functional change (``WINDOW`` bit 4 switches the
+erasure forcing, made in metal only on the routed sticky-bit layout) was
+reviewed before any RTL by a reviewer who had only the requirements and the
+plan (the plan of the erasure switch). The plan was changed for every finding
+below, except where the fix column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 28
+     - A ring reset has two outcomes. With the toggle at 1 it falls, and the
+       core loads 0 while the ring is still in reset; with it at 0 the core
+       keeps forcing through the whole reset. An erased step in the first
+       cycle after the reset ends had no defined result, and a reset 65 to
+       90 ns after a write can leave a mixed configuration.
+     - serious
+     - Both outcomes are stated as they are for the window code and the
+       threshold in the base: the core is at 0 by 90 ns after the release,
+       steps entering from 15 ns after it decode as the base, and earlier
+       ones may still be forced. A mixed configuration lasts until the load
+       after the release.
+     - Bench run ``switch_resets`` (ring reset after an odd and an even
+       number of writes, with an erased step and a ring access in the first
+       cycle after the release).
+   * - 29
+     - Loads that the toggle does not qualify (the startup load after a
+       core reset, the load after a ring reset) and back-to-back writes can
+       meet a write's change of the held bits.
+     - moderate
+     - Frames are three ring bytes, so writes end at least 120 ns apart,
+       after the previous load. A write that meets a startup load is loaded
+       again by its own toggle; the interface states the 90 ns in which the
+       bit is free.
+     - Bench run ``switch_resets`` (a write ending at each core edge around
+       the startup load).
+   * - 30
+     - The free zone was given as three steps, which would let a latency
+       error of a cycle pass. Worked through, the switching step is the one
+       entering at L - 75 ns, where L is the load edge.
+     - moderate
+     - Free zone corrected to at most two steps (old up to E - 10 ns, new
+       from E + 15 ns), with the pipeline edges written out. In a
+       zero-delay simulation the switch is exact.
+     - Bench run ``switch_write`` (writes at eight phases of the ring edge
+       against the core clock, the switching step checked exactly).
+   * - 31
+     - The scan hops into the new flops change clock (a ring leaf into
+       ``erase_enable``, an ungated leaf into the gated leaf of
+       ``cfg_erase_enable``), so their hold is not that of a single leaf.
+     - moderate
+     - Each hop replaces one into the neighbour, from the same register to
+       a place about 15 um away on the same leaf. Checked at the fast corner
+       after the route; a miss moves the flop in the chain.
+     - Change stage report ``scan_hold.rpt``, sign-off's shift mode, scan
+       shift run (change record ``eco3-1``).
+   * - 32
+     - Existing paths that the change lengthens (``stage_erase[4]`` through
+       the forcing gate, the old read bit through the read mux) were left
+       out of the timing table. The reviewer also gave the ring register's
+       read path a budget of 23 ns.
+     - minor
+     - Both paths added. The read path runs register to register in the
+       ring domain, so its budget stays 39 ns; the input delay bounds only
+       the write path from ``ring_in_data[4]``.
+     - Change record ``eco3-1`` (slack of each path at both corners).
+   * - 33
+     - The write and read muxes rest on netlist facts: the read select must
+       decode only ``WINDOW`` and the old bit may have no other load, the
+       write data must come from the same byte as ``window``, and the
+       tapped nets' polarity was not stated.
+     - moderate
+     - The stage checks each tap's structure before it connects (the
+       ``window[0]`` hold gate, the read gate of ``window[0]``, the forward
+       of ``ring_in_data[4]`` into ``ring_out_data[4]``). The read gate
+       reads the new input only on a read access.
+     - Sign-off's equivalence of the layout with the synthesized RTL; bench
+       run ``switch_write`` (every register read with the bit at 1, bit 4
+       written to every other writable register).
+   * - 34
+     - The first repeater drives about 145 fF against its 187 fF limit, so
+       a detour of 30% breaks it; the repeater's pins were not named.
+     - minor
+     - A0 is the input, S and A1 stay on the low tie; the routed load is
+       read.
+     - Change stage report ``electrical.rpt``; sign-off's electrical check.
+   * - 35
+     - The requirements give 80 forced metric bits, the plan 64, and the
+       claim "decoded as the base" holds only if the forcing is the only
+       load of ``stage_erase[4]``.
+     - minor
+     - The netlist of the erasure change has 64 AND gates (16 metrics of 4
+       bits, clipped at 15); ``stage_erase[4]``'s only other load is a scan
+       input. Not a fault of the plan.
+     - Bench run ``switch_write`` (erased steps with the bit at 0 against
+       the base's expected output).
+   * - 36
+     - About 22 nets change, not 14, among them four clock leaves, and the
+       route runs between 840 and 1,100 um north, not 830 to 940 um.
+     - minor
+     - Counts and route corrected; the own clock checks run again on the
+       change's layout.
+     - Change record ``eco3-1`` (nets routed again, congestion, insertion).
 
 Functional changes
 ------------------
