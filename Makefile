@@ -188,7 +188,9 @@ CELL_LEFS = $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS = $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
 
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/stream_gds.py $(SRAM_LEFS)
+$(BUILD)/gds.inputs: $(BUILD)/final.odb flow/stream_gds.py $(SRAM_LEFS) FORCE
+	$(call hash_inputs,gds)
+$(BUILD)/final.gds: $(BUILD)/gds.inputs
 	$(PYTHON) flow/stream_gds.py --def $(BUILD)/final.def --tech $(PLATFORM)/sky130hd.lyt \
 		$(addprefix --lef ,$(abspath $(CELL_LEFS) $(SRAM_LEFS))) $(addprefix --gds ,$(SRAM_GDS) $(CELL_GDS)) \
 		--top $(TOP) --out $@ > $(BUILD)/gds.log 2>&1 || { tail -n 20 $(BUILD)/gds.log; exit 1; }
