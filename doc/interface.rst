@@ -60,7 +60,8 @@ Ports
      - 11
      - ``clk``
      - east
-     - bit i is information bit w(i+1)
+     - bit i is information bit w(i+1); holds the last word while
+       ``out_valid`` is low, and is 0 from a core reset to the first word
    * - ``ring_clk``
      - in
      - 1
@@ -84,7 +85,8 @@ Ports
      - 1, 8
      - ``ring_clk``
      - north
-     - ring byte to the next node
+     - ring byte to the next node; ``ring_out_data`` is 0 while
+       ``ring_rst_n`` is low
    * - ``test_mode``
      - in
      - 1
@@ -286,6 +288,9 @@ Requests that meet
    * - Configuration change in mid-traffic
      - decoding is not affected; the monitor restarts its window with the new
        values
+   * - Configuration load in the cycle of a window's last step
+     - the load wins: that window gives no result, and its last step counts
+       in no window
    * - Ring reset during a core window
      - the core keeps measuring with its values until the defaults arrive.
        A toggle at 1 falls with the reset, so the core loads the defaults a

@@ -231,6 +231,12 @@ which is below 64. Two steps would not do, because the eight predecessors of a
 state are not all reachable in two steps from one earlier state, so the
 unclipped metric (B = 31) would allow candidate differences up to 124.
 
+The two candidates of one pairwise compare are tighter. Their predecessors
+differ only in state bits 1 and 2, and every state reaches both of them or
+neither in two steps, so the same argument taken two steps back keeps their
+path metrics within 2 B, and the pair's candidates within 3 B = 45. Only the
+six compares between pair winners can see differences of up to 60.
+
 The model searches for the largest candidate difference and spread that real
 input reaches (noisy input at low and high signal-to-noise ratio, misaligned
 blocks, rotated phase and saturated input), and measures what the clip at 15

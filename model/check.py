@@ -226,6 +226,53 @@ def check_modulo_against_true():
             f"spread {true.max_spread})")
 
 
+def pair_differences(valid, data):
+    """Largest lower-minus-upper candidate difference of each state's four pairs, true arithmetic."""
+    bm, _, _ = Decoder().metrics(data)
+    pred = np.array(PRED)
+    subset = np.array(SUBSET)
+    metric = np.zeros(STATES, dtype=np.int64)
+    largest = np.full((STATES, 4), -1000, dtype=np.int64)
+    for v, step_bm in zip(valid, bm):
+        if not v:
+            continue
+        candidates = metric[pred] + step_bm[subset]
+        np.maximum(largest, candidates[:, 0::2] - candidates[:, 1::2], out=largest)
+        metric = candidates.min(axis=1)
+        metric -= metric.min()
+    return largest
+
+
+def check_pair_bound():
+    """The two candidates of one pairwise compare differ by at most 3 B = 45.
+
+    Their predecessors differ in state bits 1 and 2 only, and every state
+    reaches both of them or neither in two steps. So the argument of the
+    modulo bound, taken two steps back instead of three, bounds their path
+    metrics to 2 B apart, and the branch metrics add at most B.
+    """
+    two_steps = [reachable(x, 2) for x in range(STATES)]
+    for n in range(STATES):
+        for i in range(4):
+            lower, upper = PRED[n][2 * i], PRED[n][2 * i + 1]
+            expect(lower ^ upper == 6, f"state {n} pair {i}: predecessors {lower} and {upper}")
+            expect(all((lower in r) == (upper in r) for r in two_steps),
+                   f"state {n} pair {i}: predecessors not reached together in two steps")
+
+    rng = np.random.default_rng(18)
+    saturated = pack(np.where(rng.integers(0, 2, (1000, 4)) == 1, 15, -16),
+                     np.where(rng.integers(0, 2, (1000, 4)) == 1, 15, -16))
+    worst, _, _, _ = worst_case(np.zeros(STATES, dtype=np.int64), 1000, rng)
+    data = saturated + worst
+    largest = pair_differences([1] * len(data), data)
+    for name in ("extremes", "remerge"):
+        case = getattr(cases, name)(cases.SEED)
+        np.maximum(largest, pair_differences(case.valid, case.data), out=largest)
+    expect(largest.max() <= 45, f"pair difference {largest.max()} over the bound of 45")
+    return (f"pairs compare predecessors reached together in two steps; largest pair difference "
+            f"{largest.max()} (states 60 and 33: {largest[60].max()} and {largest[33].max()})")
+
+
 def check_select_error():
     """Clip 31 on saturated input breaks the bound, and the one-hot select must notice."""
     rng = np.random.default_rng(16)
@@ -255,7 +302,7 @@ def check_case_files(folder):
     folder = Path(folder)
     names = sorted(p.name for p in folder.iterdir() if p.is_dir())
     expected_names = sorted(["workload", "remerge", "gaps", "reset_a", "reset_b", "monitor_aligned",
-                             "monitor_rotated", "monitor_alternating", "extremes"]
+                             "monitor_rotated", "monitor_alternating", "extremes", "near_ties"]
                             + list(MISALIGNED_CASES) + [f"rotation_{k}" for k in range(cases.ROTATIONS)])
     expect(names == expected_names, f"case folders {names}")
     default_growths = []
@@ -361,6 +408,7 @@ def main():
         ("noise-free gaps", check_noise_free_gaps),
         ("remerge", check_remerge),
         ("modulo arithmetic", check_modulo_against_true),
+        ("pair bound", check_pair_bound),
         ("select error", check_select_error),
         ("case files", lambda: check_case_files(arguments.cases)),
         ("case regeneration", lambda: check_case_regeneration(arguments.cases)),

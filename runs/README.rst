@@ -224,6 +224,14 @@ typical-only SRAM views, so it is an estimate.
      - n/a
      - n/a
      - 110 survivors in shared logic: 47 now caught, 59 equivalent, 4 open
+   * - `mutants-2 <mutants-2.rst>`_
+     - shared-logic checks moved to the base bench; bench, coverage and mutants of the base and of both changes, all pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the 4 open survivors: 1 caught, 3 equivalent
    * - `release-2 <release-2.rst>`_
      - make signoff from a clean checkout of 7d4e07a (release 1.1): base and eco1 SIGNOFF PASS, eco2 failed one coverage run of a new bench check; both changes again on b5f4660; own checks pass
      - +0.160 / +0.111 / +0.111 (sign-off)
