@@ -349,8 +349,12 @@ $(STAGE_CHECKS)/four_state.done: $(STAGE_CHECKS)/four_state.inputs
 	@touch $@
 
 # Insertion delay and macro leaves
+# The final database is judged on the final stage's SPEF, whose content is
+# hashed with it, so that a new extraction runs the check again.
+CLOCK_PARASITICS = $(if $(filter final,$(CHECK_STAGE)),$(wildcard $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef))
+
 clock-tree-check: $(STAGE_CHECKS)/clock_tree.done
-$(STAGE_CHECKS)/clock_tree.inputs: scripts/check_clock_tree.tcl scripts/check_report.tcl $(LAYOUT_COMMON) FORCE
+$(STAGE_CHECKS)/clock_tree.inputs: scripts/check_clock_tree.tcl scripts/stage_parasitics.tcl scripts/check_report.tcl $(LAYOUT_COMMON) $(CLOCK_PARASITICS) FORCE
 	$(call hash_with_database,clock_tree $(CLOCK_INSERTION_LIMIT))
 $(STAGE_CHECKS)/clock_tree.done: $(STAGE_CHECKS)/clock_tree.inputs
 	@CHECK_STAGE=$(CHECK_STAGE) $(LAYOUT) scripts/check_clock_tree.tcl > $(STAGE_CHECKS)/clock_tree.log 2>&1; status=$$?; \

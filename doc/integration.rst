@@ -20,8 +20,8 @@ with the same layout and figures. The revisions of release 1.1 are
 the layouts of release 1.0 (``eco1-1`` with ``signoff-4`` and ``eco2-1``
 with ``signoff-5``) only in the repair buffers of the changes' own nets, since
 the change stages now judge their repairs on the same extraction as
-sign-off. Figures that name ``eco1-1`` or ``eco2-1`` were measured on those
-layouts and were not taken again.
+sign-off. The clock arrivals, timing-model arcs, abstracts and scan chains of
+``eco1-2`` and ``eco2-2`` were measured on those layouts in ``clock-1``.
 
 .. figure-source: signoff-3
 
@@ -119,7 +119,7 @@ outline, so no chip wire crosses the block. Signal pins sit on met3 on the west 
 edges and on met2 in the middle of the north and south edges, as the
 floorplan settings place them.
 
-.. figure-source: route-8, eco1-1, eco2-1
+.. figure-source: route-8, eco1-2, eco2-2
 
 .. list-table::
    :header-rows: 1
@@ -152,9 +152,9 @@ floorplan settings place them.
 
 The north pins lie in the gap between the survivor macros SV0 and SV1, where
 the clock trunk enters, and the south pins in the gap between SV2 and SV3
-below it. The spans are read off the final DEF of ``route-8``, and those of
-``eco1-1`` and ``eco2-1`` are the same. The exact pin boxes are in the
-abstract.
+below it. The spans are read off the final DEF of ``route-8``, whose pin
+section is the same, byte for byte, as those of ``eco1-2`` and ``eco2-2``.
+The exact pin boxes are in the abstract.
 
 
 Clocks
@@ -166,25 +166,26 @@ not on the symbol clock. ``ring_clk`` is
 asynchronous to ``clk``, and the block synchronizes everything that crosses
 between them.
 
-.. figure-source: route-8
+.. figure-source: route-8, clock-1
 
 The specification allows at most 3.5 ns of insertion delay at every flop and
 macro clock pin at the slow corner, to match the neighbours' trees. In
-``route-8`` the latest pin is reached at 3.215 ns with OCV
-(``u_branch_metric.stage1_m2a[185]``), 0.285 ns inside the limit. Our own
-clock-tree check and the table below agree on it.
+``route-8`` the latest pin is reached at 3.259 ns with OCV
+(``u_branch_metric.stage1_m2a[185]``), 0.241 ns inside the limit. Our own
+clock-tree check, the table below and sign-off's arrival at that pin agree on
+it (``clock-1``).
 
-.. figure-source: route-8
+.. figure-source: route-8, clock-1
 
 The table gives the earliest and latest clock arrival over every register
 and macro clock pin of each clock (in the base 5,184 register and 20 macro
 pins of ``clk`` and 111 register pins of ``ring_clk``). We measured it with
 ``scripts/clock_insertion.tcl`` on the final database of ``route-8``, whose
-final DEF is the one that ``signoff-3`` judged, with the flow's SPEF for the
-slow and fast corners and a nominal extraction for the typical one. The
-nominal figures are the ones to balance the chip's tree against. The others
-carry the 5% OCV derates of the block's constraints, as the 3.5 ns limit is
-judged.
+final DEF is the one that ``signoff-3`` judged, in ``clock-1``. Each corner
+reads the OpenRCX parasitics of that DEF, which are the same files that
+sign-off extracts. The nominal figures are the ones to balance the chip's
+tree against. The others carry the 5% OCV derates of the block's
+constraints, as the 3.5 ns limit is judged.
 
 .. list-table::
    :header-rows: 1
@@ -197,53 +198,62 @@ judged.
      - Latest with OCV (ns)
    * - ``clk``
      - slow
-     - 1.886
-     - 3.062
-     - 1.792
-     - 3.215
+     - 1.905
+     - 3.104
+     - 1.810
+     - 3.259
    * - ``clk``
      - typical
-     - 1.058
-     - 1.670
-     - 1.005
-     - 1.754
+     - 1.077
+     - 1.708
+     - 1.023
+     - 1.793
    * - ``clk``
      - fast
-     - 0.718
-     - 1.089
-     - 0.682
-     - 1.144
+     - 0.730
+     - 1.115
+     - 0.694
+     - 1.171
    * - ``ring_clk``
      - slow
-     - 1.121
-     - 1.527
-     - 1.065
-     - 1.603
+     - 1.199
+     - 1.658
+     - 1.139
+     - 1.741
    * - ``ring_clk``
      - typical
-     - 0.618
-     - 0.850
-     - 0.588
-     - 0.893
+     - 0.670
+     - 0.932
+     - 0.637
+     - 0.979
    * - ``ring_clk``
      - fast
-     - 0.414
-     - 0.552
-     - 0.393
-     - 0.579
+     - 0.447
+     - 0.604
+     - 0.425
+     - 0.634
 
-.. figure-source: route-8
+.. figure-source: route-8, clock-1
 
 The earliest ``clk`` pins are the registers that capture the read data of
 the parallel-transition macros. The latest are branch-metric registers of
 stage 1 at the slow and typical corners and a symbol-metric register at the
-fast one. The 20 macro clock pins lie between 2.15 and 2.87 ns at the slow
-corner (2.04 to 3.01 ns with OCV).
+fast one. The 20 macro clock pins lie between 2.17 and 2.95 ns at the slow
+corner (2.06 to 3.10 ns with OCV). Because the macros also use the falling
+edge, the earliest figures take at every pin the earlier of the rising edge
+and the falling edge less half a period. At the registers, which use only the
+rising edge, that edge arrives no earlier than 2.225 ns on ``clk`` and
+1.533 ns on ``ring_clk`` at the slow corner, nominal, as sign-off measures
+too. The latest figures are the same as sign-off's at every corner.
 
 To measure again, run ``scripts/clock_insertion.tcl`` with the layout tool
 (``$(LAYOUT)`` of ``tools/tools.mk``) once for each corner, with ``CORNER``
-set to ``slow``, ``typical`` or ``fast`` and ``BUILD`` to the flow folder.
-``CHECK_DATABASE`` names another database.
+set to ``slow``, ``typical`` or ``fast``, ``BUILD`` to the flow folder and
+``CONSTRAINTS`` to the revision's constraints. The slow and fast corners read
+the final stage's SPEF, and the script stops if it is missing or older than
+the database. The typical corner runs OpenRCX on the final DEF through
+``EXTRACTOR``, as the Makefile names it. ``CHECK_DATABASE`` names another
+database, which is extracted in the session unless it is a final one.
 
 
 Port timing
@@ -425,7 +435,7 @@ from ``scan_in[i]`` to ``scan_out[i]``, with no inversion along the chain.
 No chain crosses a clock domain. New flops of a functional change join the
 chain of their neighbours, so the chain lengths differ by revision.
 
-.. figure-source: route-8, eco1-1, eco2-1
+.. figure-source: route-8, eco1-2, eco2-2, clock-1, release-2
 
 .. list-table::
    :header-rows: 1
@@ -433,8 +443,8 @@ chain of their neighbours, so the chain lengths differ by revision.
    * - Chains
      - Clock
      - Base (``route-8``)
-     - ``eco1`` (``eco1-1``)
-     - ``eco2`` (``eco2-1``)
+     - ``eco1`` (``eco1-2``)
+     - ``eco2`` (``eco2-2``)
    * - 0
      - ``clk``
      - 737
@@ -462,9 +472,9 @@ chain of their neighbours, so the chain lengths differ by revision.
      - 114
 
 The lengths are those that our floorplan check counts on each layout, and
-our scan shift run passed through every chain of the final netlist of all
-three. The longest chain sets the shift length, 738 cycles in the base and
-744 in ``eco1`` and ``eco2``.
+our scan shift run in ``release-2`` passed through every chain of the final
+netlist of all three. The longest chain sets the shift length, 738 cycles in
+the base and 744 in ``eco1`` and ``eco2``.
 
 In scan shift the tester holds ``test_mode`` and ``scan_en`` at 1 and runs
 both clocks at 20 MHz at most. ``scan_en`` is also the test enable of every
@@ -485,13 +495,13 @@ The SRAM macros come with typical Liberty only. Sign-off and the flow use
 those views at every corner, with a 10% derate on the macros' own delays.
 The following figures therefore rest on them and are estimates:
 
-.. figure-source: route-8, signoff-3, signoff-4, signoff-5
+.. figure-source: route-8, clock-1, signoff-3, signoff-4, signoff-5
 
 - Every path into or out of a macro at the slow and fast corners.
 - The read data of a macro is held for only about 1 ns after the next rising
   edge, and the views have no arc for it. The margin of its capture
-  registers (0.213 ns or more, ``route-8``) is a clock arrival margin and
-  assumes that hold time.
+  registers (0.220 ns or more in all three layouts, ``clock-1``) is a clock
+  arrival margin and assumes that hold time.
 - The macros' power, from their typical views and the 8 mW per macro that
   the specification assumes, and with it the power and IR drop above. The
   macros make up 116.4 mW of that power in ``signoff-3``.
@@ -603,29 +613,29 @@ cycle with ``in_valid`` low has no effect, and a core reset ignores it like
 ``in_valid``. The base does not read the pin, so the chip can connect it to
 the demodulator from the start, with the timing of ``in_data``.
 
-.. figure-source: eco1-1
+.. figure-source: eco1-2, clock-1
 
 For the chip, ``eco1`` differs from the base in these views:
 
 - The timing models give ``in_erase`` setup and hold arcs to ``clk`` and
-  3.5 fF of pin capacitance at the slow corner. The base models give it no
-  arc and 0.1 fF.
+  3.3 fF of pin capacitance at the slow corner. The base models give it no
+  arc and no capacitance. Every other arc moves by 0.05 ns at most.
 - The abstract has the same geometry, and only ``in_erase`` gains antenna
   figures, since it now drives a gate.
 - Scan chain 3 holds 744 flops, because the seven erase flag registers join
   it (see "Scan and test mode").
 
-The clock arrivals of ``eco1-1`` are those of the table in "Clocks" within
-4 ps. The latest ``clk`` pin is reached at 3.219 ns with OCV at the slow
-corner (3.065 ns nominal), and ``ring_clk`` is unchanged.
+The clock arrivals of ``eco1-2`` are those of the table in "Clocks" within
+2 ps. The latest ``clk`` pin is reached at 3.261 ns with OCV at the slow
+corner (3.106 ns nominal), and ``ring_clk`` is unchanged.
 
-.. figure-source: signoff-4
+.. figure-source: eco1-2, release-2
 
-In ``eco1-1`` seven spare flops of the branch-metric group become the erase
+In ``eco1-2`` seven spare flops of the branch-metric group become the erase
 pipeline, and spare gates of the same group zero the stage 5 metric inputs.
-No cell of the base moves or changes size. In ``signoff-4`` the bench runs,
+No cell of the base moves or changes size. In ``release-2`` the bench runs,
 the erasure test among them, pass on the RTL and on the netlist of
-``eco1-1``.
+``eco1-2``.
 
 Sticky status bit (``eco2``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -646,28 +656,28 @@ of ``clk`` has 5,181 register pins in ``eco2`` and that of ``ring_clk`` 114.
 Its constraints add the three flops to the bound of the status crossing from
 ``clk``, so both SDC views differ from those of ``eco1`` there.
 
-.. figure-source: eco2-1
+.. figure-source: eco2-2, clock-1
 
 For the chip, ``eco2`` differs from ``eco1`` in these views:
 
 - The SDC views refer the ring ports to ``u_ring_node.growth_held[1]`` (see
   "Port timing").
-- The timing models ask up to 1.6 ns more setup time of the ring inputs at
+- The timing models ask up to 1.7 ns more setup time of the ring inputs at
   the slow corner, and give ``ring_clk`` a minimum period of 9.8 ns in place
-  of 7.9 ns. Both stay far inside the ring's 40 ns period and 16 ns budgets.
+  of 7.7 ns. Both stay far inside the ring's 40 ns period and 16 ns budgets.
 - The abstract is the same as that of ``eco1``.
 - Scan chain 7 holds 114 flops, because the three new flops join it.
 
-The ``clk`` arrivals of ``eco2-1`` are those of the table in "Clocks" within
-4 ps, with the latest pin at 3.219 ns with OCV at the slow corner. The
-``ring_clk`` pins arrive up to 24 ps later than in the base, the latest at
-1.627 ns with OCV at the slow corner.
+The ``clk`` arrivals of ``eco2-2`` are those of the table in "Clocks" within
+11 ps, with the latest pin at 3.270 ns with OCV at the slow corner (3.114 ns
+nominal). The ``ring_clk`` pins arrive up to 31 ps later than in the base,
+the latest at 1.772 ns with OCV at the slow corner.
 
-.. figure-source: signoff-5
+.. figure-source: eco2-2, release-2
 
-In ``eco2-1`` the ten cells of ``eco1-1`` that change are the three spare
+In ``eco2-2`` the ten cells of ``eco1-2`` that change are the three spare
 flops that become the new registers, which move beside the ring registers
 whose leaf they take, and the seven gates of the old read cone of
-``ring_out_data[2]``, which are removed. In ``signoff-5`` the bench runs, the
+``ring_out_data[2]``, which are removed. In ``release-2`` the bench runs, the
 sticky-bit test among them, pass on the RTL and on the netlist of
-``eco2-1``.
+``eco2-2``.

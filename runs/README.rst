@@ -240,3 +240,11 @@ typical-only SRAM views, so it is an estimate.
      - n/a
      - 0 (KLayout deck), LVS clean
      - layouts identical to route-8, eco1-2 and eco2-2
+   * - `clock-1 <clock-1.rst>`_
+     - own clock checks on the OpenRCX SPEF of the final layouts, as sign-off extracts them; no layout built
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - insertion 3.259 / 3.261 / 3.270 ns (own check, was 3.215 / 3.218 / 3.219), capture margin 0.220 ns or more

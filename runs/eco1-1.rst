@@ -129,3 +129,39 @@ floorplan (utilization 44.4%) all pass.
 
 Further mutant draws on this change, with the seeds, the mutants drawn in
 its own logic and the verdict on every survivor, are in ``mutants-1``.
+
+Cell counts of eco1-2 against the frozen check
+----------------------------------------------
+
+The erasure layout of release 1.1 (``eco1-2``, rebuilt in ``extract-1``) is
+counted twice: by ``flow/eco_count.tcl`` in the change stage
+(``build/eco1/eco.log``) and by the frozen check of sign-off in
+``release-2``, which compares ``build/flow/final.def`` with
+``build/eco1/final.def``. The two disagree on the cells added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - ``flow/eco_count.tcl``
+     - Frozen check, ``release-2``
+     - Specification
+   * - Start cells moved, resized or removed
+     - 0
+     - 0 moved, 0 resized, 0 removed
+     - 200 at most
+   * - Cells added
+     - 58
+     - 51
+     - no limit
+
+We compared the two lists cell by cell (the stage's
+``reports/eco_count.txt`` against the instances of both DEFs, fill left out).
+They hold the same 58 cells: 49 buffers, 2 clock buffers (``antbuf18271``
+and ``hold18315``) and 7 antenna diodes (``ANTENNA_99`` to ``ANTENNA_152``).
+The stage renames them ``eco1_...`` after it counts, so the names in its
+report lack the prefix. The frozen check leaves out every cell whose Liberty
+view has no output and fewer than two inputs, which it takes for a physical
+cell, and so it does not count the 7 ``diode_2`` cells. That is the whole
+difference. The names excepted in ``signoff/burwell_vd.eco1.toml`` only let
+the listed changes pass the logic item and do not enter any count.

@@ -113,3 +113,60 @@ pass.
 
 Further mutant draws on this change, with the seeds, the mutants drawn in
 its own logic and the verdict on every survivor, are in ``mutants-1``.
+
+Cell counts of eco2-2 against the frozen check
+----------------------------------------------
+
+The sticky-bit layout of release 1.1 (``eco2-2``, rebuilt on ``eco1-2`` in
+``extract-1``) is counted by ``flow/eco_count.tcl`` in the change stage
+(``build/eco2/eco.log``) and by the frozen check of sign-off in
+``release-2``, which compares ``build/eco1/final.def`` with
+``build/eco2/final.def``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - ``flow/eco_count.tcl``
+     - Frozen check, ``release-2``
+     - Specification
+   * - Start cells moved or resized
+     - 3 moved
+     - 0
+     - 200 at most, with the removed ones
+   * - Start cells removed
+     - 7
+     - 10
+     -
+   * - Start cells counted against the limit
+     - 10
+     - 10
+     - 200
+   * - Cells added
+     - 45
+     - 45
+     - no limit
+
+We compared the lists cell by cell (the stage's ``reports/eco_count.txt``
+against the instances of both DEFs, fill left out). Two counting rules make
+the differences, and the equal totals of added cells are a coincidence:
+
+- The three spare flops that become the new registers are renamed
+  (``spare_ring_node_5`` to ``u_ring_node.flagged_count[0]``,
+  ``spare_ring_node_0`` to ``flagged_count[1]`` and ``spare_ring_node_1`` to
+  ``status_sticky``) and moved. ``flow/eco2.tcl`` carries each start entry
+  over to the new name, so the stage counts three moved cells. The frozen
+  check matches cells by name, so it counts the three old names as removed
+  and the three new names as added, and none as moved.
+- The stage counts the 3 antenna diodes of the change (``ANTENNA_99``,
+  ``ANTENNA_127`` and ``ANTENNA_128``, renamed ``eco2_...`` after the count),
+  and the frozen check leaves them out as physical cells, because
+  ``diode_2`` has no output.
+
+So the stage's 45 added cells are 31 gates of the copied cones, 11 slew
+buffers and 3 diodes, and the frozen check's 45 are the same 31 gates and 11
+buffers with the 3 renamed flops. Both remove the same 7 gates of the old
+read cone of ``ring_out_data[2]``. The names excepted in
+``signoff/burwell_vd.eco2.toml`` let these changes pass the logic, clock
+tree and placement items and do not enter any count. Either way 10 start
+cells change, against the specification's 200.

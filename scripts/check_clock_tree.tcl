@@ -22,21 +22,11 @@ set block [ord::get_db_block]
 source scripts/check_report.tcl
 
 # Parasitics
-# A routed database is extracted with the kit's maximum RC rules, the slow
-# corner's. Before routing, the flow's placement estimate stands in.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre -for_timing
-  set parasitics "extracted, maximum RC"
-} else {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
+source scripts/stage_parasitics.tcl
+if {[catch {read_stage_parasitics $block $stage} parasitics]} {
+  result 0 clock/parasitics $parasitics
+  puts "clock tree check: $passed passed, $failed failed"
+  exit 1
 }
 set_propagated_clock [all_clocks]
 puts "Database $stage.odb, propagated clocks, parasitics $parasitics"
@@ -88,6 +78,14 @@ proc driver_of {net} {
     }
   }
   return ""
+}
+
+# Every clock net of the final database must be in its SPEF.
+if {$stage eq "final"} {
+  lassign [unannotated_clock_drivers $sinks] nets bare
+  result [expr {[llength $bare] == 0}] clock/parasitics [expr {[llength $bare] ? \
+    "[llength $bare] clock net drivers without parasitics ([join [lrange $bare 0 4] {, }])" : \
+    "all $nets clock nets above [llength $sinks] clock pins are annotated"}]
 }
 
 # Tree built

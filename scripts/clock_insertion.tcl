@@ -29,20 +29,47 @@ foreach master {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x51
 }
 read_db $database
 
+set constraints constraints
+if {[info exists ::env(CONSTRAINTS)]} {
+  set constraints $::env(CONSTRAINTS)
+}
 set clock_tree_built 1
-read_sdc constraints/burwell_vd.func.sdc
+read_sdc $constraints/burwell_vd.func.sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics
-# The flow writes a SPEF of the final database for the slow and fast corners.
-# The typical corner, and any database without one, is extracted here.
-set spef [file rootname $database]_$corner.spef
-if {[file exists $spef]} {
+# A final database is timed on OpenRCX parasitics of its DEF, as sign-off
+# extracts them: the final stage's SPEF at the slow and fast corners, which
+# must be there and newer than the database, and an extraction made here for
+# the typical corner, for which the flow writes none. Other databases are
+# extracted in the session, as no stage before the final one writes a SPEF.
+if {[file tail $database] eq "final.odb"} {
+  set spef [file rootname $database]_$corner.spef
+  if {$corner eq "typical"} {
+    set def [file rootname $database].def
+    if {![file exists $def] || [file mtime $def] < [file mtime $database]} {
+      error "no DEF of $database as new as the database"
+    }
+    if {![info exists ::env(EXTRACTOR)]} {
+      error "EXTRACTOR must name the OpenRCX session, as in the Makefile"
+    }
+    source flow/extract_run.tcl
+    set prefix [file dirname $database]/clock_insertion/final
+    file mkdir [file dirname $prefix]
+    set ::env(THREADS) $threads
+    extract_openrcx $def $prefix [list typical $rules.$rc.calibre]
+    set spef ${prefix}_typical.spef
+  } elseif {![file exists $spef]} {
+    error "no $spef for $database; the final stage writes it"
+  } elseif {[file mtime $spef] < [file mtime $database]} {
+    error "$spef is older than $database"
+  }
   read_spef $spef
-  set parasitics $spef
+  set parasitics "OpenRCX SPEF $spef"
 } else {
-  extract_parasitics -ext_model_file $rules.$rc.calibre -for_timing
-  set parasitics "extracted with the $rc RC rules"
+  source scripts/stage_parasitics.tcl
+  extract_in_session $rules.$rc.calibre
+  set parasitics "extracted in the session with the $rc RC rules"
 }
 puts "Database $database ([clock format [file mtime $database] -gmt 1 -format {%Y-%m-%d %H:%M UTC}]), corner $corner ($library), parasitics $parasitics"
 
@@ -72,30 +99,13 @@ proc pin_name {iterm} {
   return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# The nets into the clock pins must carry parasitics. Without them the
-# arrivals come out far too early and still look plausible.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set unannotated {}
-foreach line [lrange [split $annotation \n] 1 end] {
-  if {[string trim $line] ne ""} {
-    dict set unannotated [string map {\\ {}} [string trim $line]] 1
-  }
-}
-set bare {}
-foreach sink $sinks {
-  set net [[lindex $sink 0] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [dict exists $unannotated [pin_name $iterm]]} {
-      dict set bare [pin_name $iterm] 1
-    }
-  }
-}
-puts "Parasitics: [dict size $unannotated] drivers without them, [dict size $bare] of them on clock nets"
-if {[dict size $bare]} {
-  error "clock nets without parasitics, driven by [join [lrange [dict keys $bare] 0 4] {, }]"
+# Every clock net must carry parasitics, or its arrivals come out early and
+# still look plausible.
+source scripts/stage_parasitics.tcl
+lassign [unannotated_clock_drivers [lmap sink $sinks {lindex $sink 0}]] nets bare
+puts "Parasitics: [llength $bare] of the drivers of $nets clock nets without them"
+if {[llength $bare]} {
+  error "clock nets without parasitics, driven by [join [lrange $bare 0 4] {, }]"
 }
 
 proc arrival {pin property} {

@@ -7,18 +7,8 @@ set previous $stage
 source flow/setup.tcl
 set block [ord::get_db_block]
 
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-if {$routed} {
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre -for_timing
-} else {
-  estimate_parasitics -placement
-}
+source scripts/stage_parasitics.tcl
+puts "Database $stage.odb, parasitics [read_stage_parasitics $block $stage]"
 set_propagated_clock [all_clocks]
 
 proc plain {name} {
