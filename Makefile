@@ -209,7 +209,7 @@ VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(V
 ifdef ECO
 views: $(VIEW_FILES)
 else
-views: $(VIEW_FILES) eco1-views eco2-views
+views: $(VIEW_FILES) eco1-views eco2-views eco3-views
 endif
 
 $(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl flow/extract.tcl flow/extract_run.tcl $(CONSTRAINTS)/burwell_vd.func.sdc
@@ -239,19 +239,25 @@ ECO_CONSTRAINTS_eco2 = build/eco2/src/constraints
 # RTL. The netlist goes by its full path, because in the change's own make,
 # whose BUILD is build/eco2, build/eco2/synth.v names the base's synthesis.
 ECO_NETLIST_eco2 = $(abspath build/eco2/synth.v)
+# The erasure switch is a metal-only change on the sticky-bit layout. It
+# reads the names of its new registers from its own synthesis.
+ECO_START_eco3 = build/eco2/final.odb
+ECO_CONSTRAINTS_eco3 = build/eco3/src/constraints
+ECO_NETLIST_eco3 = $(abspath build/eco3/synth.v)
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=build/$(1) ECO=$(1) START=$(ECO_START_$(1)) CONSTRAINTS=$(ECO_CONSTRAINTS_$(1))
 
-.PHONY: eco1 eco2 $(foreach revision,eco1 eco2,$(revision)-views $(revision)-checks)
+.PHONY: eco1 eco2 eco3 $(foreach revision,eco1 eco2 eco3,$(revision)-views $(revision)-checks)
 
 eco1: final
 eco2: eco1 eco2-src eco2-synth
-eco1 eco2:
+eco3: eco2 eco3-src eco3-synth
+eco1 eco2 eco3:
 	$(call ECO_MAKE,$@) build/$@/final.gds
 
-$(foreach revision,eco1 eco2,$(revision)-views): %-views: %
+$(foreach revision,eco1 eco2 eco3,$(revision)-views): %-views: %
 	$(call ECO_MAKE,$*) views
 
-$(foreach revision,eco1 eco2,$(revision)-checks): %-checks: %
+$(foreach revision,eco1 eco2 eco3,$(revision)-checks): %-checks: %
 	$(call ECO_MAKE,$*) CHECKS=build/$*/checks CHECK_STAGE=final own-checks
 
 ifdef ECO
@@ -263,22 +269,24 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 endif
 
 # Sign-off of every revision
-# The three runs go side by side, each in a folder of its own, and then our
+# The four runs go side by side, each in a folder of its own, and then our
 # own checks of each layout.
 SIGNOFF_JOBS ?= 4
 
-signoff: views eco1-views eco2-views eco1-src eco2-src eco1-synth eco2-synth
+signoff: views eco1-views eco2-views eco3-views eco1-src eco2-src eco3-src eco1-synth eco2-synth eco3-synth
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/base > build/signoff-base.log 2>&1 & base=$$!; \
 	signoff run $(CONFIG) -D rev=eco1 -D flow=build/eco1 -j $(SIGNOFF_JOBS) --out build/signoff/eco1 > build/signoff-eco1.log 2>&1 & eco1=$$!; \
 	signoff run $(CONFIG) -D rev=eco2 -D flow=build/eco2 -D constraints=$(ECO_CONSTRAINTS_eco2) -j $(SIGNOFF_JOBS) --out build/signoff/eco2 > build/signoff-eco2.log 2>&1 & eco2=$$!; \
-	for revision in base eco1 eco2; do \
+	signoff run $(CONFIG) -D rev=eco3 -D flow=build/eco3 -D constraints=$(ECO_CONSTRAINTS_eco3) -j $(SIGNOFF_JOBS) --out build/signoff/eco3 > build/signoff-eco3.log 2>&1 & eco3=$$!; \
+	for revision in base eco1 eco2 eco3; do \
 		eval wait \$$$$revision || status=1; \
 		echo "== sign-off of $$revision"; grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' build/signoff-$$revision.log; \
 	done; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
+	$(MAKE) --no-print-directory eco3-checks || status=1; \
 	exit $$status
 
 # Own checks of a layout

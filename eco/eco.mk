@@ -2,7 +2,7 @@
 # checks, bench runs and synthesis
 
 ECO_ROOT = build
-ECO_REVISIONS = eco1 eco2
+ECO_REVISIONS = eco1 eco2 eco3
 
 .PHONY: $(foreach revision,$(ECO_REVISIONS),$(addprefix $(revision)-,src model bench synth))
 .PRECIOUS: $(addprefix $(ECO_ROOT)/%/,src.inputs src.sha256 model.inputs bench.inputs synth.inputs)
@@ -16,9 +16,11 @@ ECO_BASE_FILES := $(or $(shell git ls-files -- $(ECO_BASE_DIRS) 2> /dev/null), \
 
 eco1_tree = $(ECO_BASE_FILES)
 eco2_tree = $(ECO_ROOT)/eco1/src.sha256
+eco3_tree = $(ECO_ROOT)/eco2/src.sha256
 
 eco1_copy = tar -cf - $(ECO_BASE_FILES)
 eco2_copy = tar -C $(ECO_ROOT)/eco1/src --exclude=__pycache__ -cf - .
+eco3_copy = tar -C $(ECO_ROOT)/eco2/src --exclude=__pycache__ -cf - .
 
 # A patch that does not exist yet stops its revision here.
 eco/%.patch:
@@ -102,6 +104,10 @@ $(ECO_ROOT)/eco1/lib/%.lib: $(BUILD)/lib/%.lib
 	cp $< $@
 
 $(ECO_ROOT)/eco2/lib/%.lib: $(BUILD)/lib/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_ROOT)/eco3/lib/%.lib: $(BUILD)/lib/%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
