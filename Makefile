@@ -212,12 +212,14 @@ else
 views: $(VIEW_FILES) eco1-views eco2-views eco3-views
 endif
 
-$(VIEWS)/$(TOP)_%.lib: $(BUILD)/final.odb flow/views.tcl flow/extract.tcl flow/extract_run.tcl $(CONSTRAINTS)/burwell_vd.func.sdc
-	@mkdir -p $(@D)
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib_$(corner).inputs): $(VIEWS)/lib_%.inputs: $(BUILD)/final.odb flow/views.tcl flow/extract.tcl flow/extract_run.tcl $(CONSTRAINTS)/burwell_vd.func.sdc FORCE
+	$(call hash_inputs,views $* THREADS=$(THREADS))
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/lib_%.inputs
 	CORNER=$* $(LAYOUT) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -n 20 $(VIEWS)/$*.log; exit 1; }
 
-$(VIEWS)/$(TOP)_shift.sdc: $(BUILD)/final.odb flow/views.tcl $(CONSTRAINTS)/burwell_vd.shift.sdc
-	@mkdir -p $(@D)
+$(VIEWS)/shift.inputs: $(BUILD)/final.odb flow/views.tcl $(CONSTRAINTS)/burwell_vd.shift.sdc FORCE
+	$(call hash_inputs,views shift THREADS=$(THREADS))
+$(VIEWS)/$(TOP)_shift.sdc: $(VIEWS)/shift.inputs
 	CORNER=typical MODE=shift $(LAYOUT) flow/views.tcl > $(VIEWS)/shift.log 2>&1 || { tail -n 20 $(VIEWS)/shift.log; exit 1; }
 
 $(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
