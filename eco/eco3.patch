@@ -227,7 +227,7 @@ index 6536ce5..4eec42a 100644
  Clocks, resets and modes
  ------------------------
 diff --git a/model/cases.py b/model/cases.py
-index 8db2e36..4b63775 100644
+index 200aabc..82c9cfa 100644
 --- a/model/cases.py
 +++ b/model/cases.py
 @@ -43,6 +43,7 @@ class Case:
@@ -271,7 +271,7 @@ index 8db2e36..4b63775 100644
      (folder / "input.hex").write_text("\n".join(lines) + "\n")
      (folder / "expect.hex").write_text("".join(f"{w:03x}\n" for w in result.outputs))
      (folder / "sent.hex").write_text("".join(f"{w:03x}\n" for w in case.sent))
-@@ -477,6 +484,136 @@ def erasures(seed):
+@@ -530,6 +537,136 @@ def erasures(seed):
      return case
  
  
@@ -408,9 +408,9 @@ index 8db2e36..4b63775 100644
  def build_all(seed, out):
      for builder in (workload, remerge, gaps, reset_a, reset_b):
          write_case(builder(seed), out)
-@@ -511,6 +648,15 @@ def build_all(seed, out):
-     write_case(erasures(seed), out)
+@@ -565,6 +702,15 @@ def build_all(seed, out):
      write_case(near_ties(seed), out)
+     write_case(pair_ties(seed), out)
  
 +    write_case(erasures_off(seed), out)
 +    write_case(erasure_switch(seed), out)
@@ -425,7 +425,7 @@ index 8db2e36..4b63775 100644
  def main():
      parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 diff --git a/model/check.py b/model/check.py
-index 8654c03..abe85cc 100644
+index c45b1ad..9d972a6 100644
 --- a/model/check.py
 +++ b/model/check.py
 @@ -20,9 +20,10 @@ from .trellis import (GROUP, INPUTS, NEXT, PRED, STATES, SUBSET, bit, encoder_st
@@ -441,16 +441,16 @@ index 8654c03..abe85cc 100644
  
  
  class CheckError(Exception):
-@@ -396,7 +397,7 @@ def check_case_files(folder):
-     names = sorted(p.name for p in folder.iterdir() if p.is_dir())
+@@ -397,7 +398,7 @@ def check_case_files(folder):
      expected_names = sorted(["workload", "remerge", "gaps", "reset_a", "reset_b", "monitor_aligned",
-                              "monitor_rotated", "monitor_alternating", "extremes", "erasures", "near_ties"]
+                              "monitor_rotated", "monitor_alternating", "extremes", "erasures", "near_ties",
+                              "pair_ties"]
 -                            + list(MISALIGNED_CASES) + [f"rotation_{k}" for k in range(cases.ROTATIONS)])
 +                            + list(SWITCH_CASES) + list(MISALIGNED_CASES) + [f"rotation_{k}" for k in range(cases.ROTATIONS)])
      expect(names == expected_names, f"case folders {names}")
      default_growths = []
      for name in names:
-@@ -405,10 +406,14 @@ def check_case_files(folder):
+@@ -406,10 +407,14 @@ def check_case_files(folder):
          expect(len(params) == 8, f"{name}: params.hex has {len(params)} lines")
          slots, valid_count, window_count, window_code, threshold, _, differences, _ = params
          expect(len(files["input.hex"]) == slots, f"{name}: slot count")
@@ -466,7 +466,7 @@ index 8654c03..abe85cc 100644
          expect(sum(valid) == valid_count == len(files["expect.hex"]) == len(files["sent.hex"]),
                 f"{name}: valid slot counts")
          expect(any(erase) == (name in ERASURE_CASES),
-@@ -417,7 +422,8 @@ def check_case_files(folder):
+@@ -418,7 +423,8 @@ def check_case_files(folder):
                 f"{name}: fewer than {cases.TRAILING_BUBBLES} trailing bubbles")
  
          result = Decoder(window_code=window_code, threshold=threshold,
@@ -476,7 +476,7 @@ index 8654c03..abe85cc 100644
          expect(result.outputs == files["expect.hex"], f"{name}: expect.hex differs from the model")
          windows = [(flag << 24) | growth for flag, growth in result.windows] or [0]
          expect(windows == files["windows.hex"] and len(result.windows) == window_count,
-@@ -433,7 +439,9 @@ def check_case_files(folder):
+@@ -434,7 +440,9 @@ def check_case_files(folder):
                     f"{name}: bound broken")
              extremes = (true.max_candidate_difference, true.max_spread)
  
@@ -617,7 +617,7 @@ index a35027d..7b1cf94 100644
    end
  
 diff --git a/tb/burwell_vd_tb.sv b/tb/burwell_vd_tb.sv
-index e06f21e..3f5c830 100644
+index 2f5f5ef..875e04d 100644
 --- a/tb/burwell_vd_tb.sv
 +++ b/tb/burwell_vd_tb.sv
 @@ -93,10 +93,19 @@ module burwell_vd_tb;
@@ -824,7 +824,7 @@ index e06f21e..3f5c830 100644
      run_case("erasures");
      $display("%0d of %0d valid steps erased, %0d of %0d bubbles marked", erasures, valid_driven,
               bubbles_marked, bubbles_driven);
-@@ -2254,12 +2356,255 @@ module burwell_vd_tb;
+@@ -2256,12 +2358,255 @@ module burwell_vd_tb;
      perturb_mode = 0;
    endtask
  
@@ -1083,7 +1083,7 @@ index e06f21e..3f5c830 100644
    bit selected = 0;
  
    initial begin
-@@ -2290,6 +2635,8 @@ module burwell_vd_tb;
+@@ -2292,6 +2637,8 @@ module burwell_vd_tb;
      wait (selected);
      if (test_name == "remerge") begin
        test_remerge();
@@ -1092,7 +1092,7 @@ index e06f21e..3f5c830 100644
        finish_run();
      end
    end
-@@ -2391,6 +2738,8 @@ module burwell_vd_tb;
+@@ -2393,6 +2740,8 @@ module burwell_vd_tb;
    initial begin
      wait (selected);
      if (test_name == "rotations") begin
@@ -1101,7 +1101,7 @@ index e06f21e..3f5c830 100644
        test_rotations();
        finish_run();
      end
-@@ -2412,4 +2761,20 @@ module burwell_vd_tb;
+@@ -2414,4 +2763,20 @@ module burwell_vd_tb;
      end
    end
  
@@ -1123,7 +1123,7 @@ index e06f21e..3f5c830 100644
 +
  endmodule
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 793b016..8f82888 100644
+index 81814d8..85f758c 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -20,7 +20,9 @@ Each case folder contains five files, one value per line in hexadecimal.
@@ -1147,10 +1147,10 @@ index 793b016..8f82888 100644
  bubble slots so that the last valid slots leave the core before the file ends.
  The model decodes as if the input went on with bubbles after the last slot.
  
-@@ -91,6 +94,18 @@ Cases
-      - 4,000 valid slots of random I and Q from -3 to 3, so that coset
-        metrics tie or differ by a few steps and the compares and tie rules
-        of the branch metric unit decide many decoded bits
+@@ -96,6 +99,18 @@ Cases
+        Z2 and Z3 are moved to magnitude 2 halfway towards the other point
+        of their second pair, so that the pair's two sums tie at 7574 and the
+        tie rule (e = 0) decides the word
 +   * - ``erasures_off``
 +     - the input of ``erasures``, decoded with every mark ignored
 +   * - ``erasure_switch``
@@ -1166,7 +1166,7 @@ index 793b016..8f82888 100644
  
  The monitor cases use 16-step windows at 12 dB, which is short for that
  noise. With the threshold at the largest aligned growth (12), 21, 23 and 14
-@@ -117,3 +132,9 @@ the generator stops if one does not. The first valid step after an erased one
+@@ -122,3 +137,9 @@ the generator stops if one does not. The first valid step after an erased one
  is held to its bits other than w4, w8 and w11 (specification, "Erasures").
  Bursts are sent without noise, because the steps just before a long burst
  keep only part of their distance.

@@ -302,7 +302,8 @@ def check_case_files(folder):
     folder = Path(folder)
     names = sorted(p.name for p in folder.iterdir() if p.is_dir())
     expected_names = sorted(["workload", "remerge", "gaps", "reset_a", "reset_b", "monitor_aligned",
-                             "monitor_rotated", "monitor_alternating", "extremes", "near_ties"]
+                             "monitor_rotated", "monitor_alternating", "extremes", "near_ties",
+                             "pair_ties"]
                             + list(MISALIGNED_CASES) + [f"rotation_{k}" for k in range(cases.ROTATIONS)])
     expect(names == expected_names, f"case folders {names}")
     default_growths = []

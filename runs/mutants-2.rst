@@ -132,3 +132,101 @@ the reasoning above covers it. The moved checks were seen to fail on their
 mutants in mutants-1 and were not made to fail again in the base. The
 mutants-1 survivors were not drawn again, so the cfg_load kill rests on the
 mutated RTL in the simulator outside sign-off.
+
+Survivors of the third change's draws
+-------------------------------------
+
+The mutant draws of sign-off on the third change (``-D rev=eco3``, seeds 3,
+4, 9 and 11) left five survivors in the branch metric unit. Line numbers are
+those of the third change's copy of ``bvd_branch_metric.sv``. We wrote each
+mutant into a scratch copy of the RTL by hand and ran the bench on it with the
+simulator command of ``make bench``. Before the new case, all ten base runs
+passed with every one of the five.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Outcome
+     - Evidence
+   * - eco3-s3: line 97, ``m2b_low[49]`` inverted in ``m2b_low[P] <
+       m2b_high[P]`` (pair 3, bit 7)
+     - killed by ``extremes``, and in the third change by ``rotations``,
+       which runs the extremes cases first
+     - This compare sets only e of the combinations that read pair 3 from
+       the side where e = 0 is cosets (2, 1) of Z2 and Z3. With bit 7
+       flipped it decides differently only when the two sums are at most
+       128 apart, and the winning combination of the decoded subset must be
+       one of those. No case had that on the decoded path. A bit-level copy
+       of the compares in the model changed 0 decoded words in all 21 cases.
+       The new case ``pair_ties`` gives 43 such steps a tie at 7574 (bit 7
+       set). The mutated RTL picks (0, 3) there, and the run reports 43
+       wrong words in the base and in the third change.
+   * - eco3-s9: line 98, ``m2b_high[103]`` stuck at 1 in ``m2b_high[P] <
+       m2b_low[P]`` (pair 7, bit 5)
+     - equivalent
+     - Both sides of pair 7 are sums of two diagonal coset metrics, whose
+       low seven bits the symbol metric unit wires to 0. Two multiples of
+       128 keep their order when 32 is added to one of them.
+   * - eco3-s4: line 156, ``stage1_m2b[76]`` stuck at 0 in the sum of
+       subset 2, a = 2 (pair 5, bit 6)
+     - equivalent
+     - Pair 5 also sums two diagonal metrics on each side, so bit 6 of its
+       stored minimum is always 0.
+   * - eco3-s11: line 156, ``g_subset2[0].g_a[1].sum[20]`` stuck at 0
+       (b = 1, bit 5)
+     - equivalent
+     - Subset 0 with a = 1 and b = 1 adds ``m2a[7]`` (cosets 1 and 3) and
+       pair 7, four diagonal metrics, so sum bits 6:0 are 0.
+   * - eco3-s4: line 39, ``bm_slot[7]`` inverted at the register output
+     - equivalent
+     - The ACS array is the only reader. Its page test reads bits 5:0, and
+       it passes the slot on as ``acs_slot``, whose bit 7 every reader then
+       sees inverted. The survivor macros and the tag file are written and
+       read at the same inverted address, and the tags all reset to 0. The
+       monitor's ``start_page`` bit 1 reaches only the start assertion,
+       whose two sides flip together, and ``descending`` reads bit 0. The
+       first cycle after reset, when ``acs_slot`` still holds its own reset
+       value, writes a cleared tag over a cleared tag and ends no page.
+
+Sign-off's proof of equivalence cuts instances out, so we take it that it
+saw the wired-off diagonal bits as free inputs and could not close the
+three diagonal mutants. The tag file is flip-flops rather than a RAM, so the rule for an
+inverted RAM address bit does not set the slot mutant aside. For the three
+diagonal mutants, a scratch script ran every combination of four diagonal
+metrics (4096 - 128 k, k = 0 to 32) and found no change of order and no set
+bit.
+
+The new case lives in ``model/cases.py`` with its own generator seed, so the
+other case files come out unchanged. The generator stops unless exactly the
+tied steps sent with e = 1 decode differently from the sent words, which
+shows that the decoded path keeps the sent subset. This check stopped the
+first two drafts of the case, one with the moved symbols at full
+magnitude, where the path left the sent one for two steps at every tie, and
+one that also tied steps reading pair 3 from the other side. The extremes
+run (and the third change's rotations run) runs the case after
+``near_ties``, so the run lists stay as they were. The three patches were
+made again on the new base. The first and third differ from the old ones
+only in line numbers, in context lines that now show ``pair_ties``, and in
+the list of case folders, which keeps ``pair_ties`` where they add theirs.
+The second differs in line numbers only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision and checks
+     - Folder
+     - Result
+   * - base: bench, coverage, mutants
+     - ``so-base``
+     - pass: 14 of 14 bench items, lines 392 of 392 and branches 153 of
+       153, mutants 30 of 30 and 20 of 20 (one set aside by rule)
+
+``make bench model`` and the source, model and bench targets of all three
+changes pass in the same tree.
+
+Not checked: the third change's draws were not run again through sign-off,
+so the kill of the pair 3 mutant rests on the mutated RTL in the simulator,
+not on a sign-off run. The other changes' benches were not run on that
+mutant. The equivalence of the slot mutant rests on the reasoning above and
+on the ten base runs passing with it.
