@@ -8,10 +8,11 @@ the chip's register ring on ``ring_clk`` (25 MHz, asynchronous to ``clk``).
 It is a flat sky130hd block with ten SRAM macros and one supply, VPWR and
 VGND at 1.8 V.
 
-Three revisions are handed off: the base, ``eco1`` with erasures and
-``eco2`` with a sticky status bit (see "Revisions"). All three share the
-outline, the pins and the supply straps, so the sections below hold for each
-of them unless they say otherwise. Every layout figure names the run that it
+Four revisions are handed off: the base, ``eco1`` with erasures, ``eco2``
+with a sticky status bit and ``eco3``, in which a ring register switches the
+erasures on and off (see "Revisions"). All four share the outline, the pins
+and the supply straps, so the sections below hold for each of them unless
+they say otherwise. Every layout figure names the run that it
 comes from. For the base these are ``route-8``, the routed layout that
 ``make final`` builds at commit 2df9203, and ``signoff-3``, its whole
 sign-off run, which the release run of release 1.1 (``release-2``) repeated
@@ -21,7 +22,9 @@ the layouts of release 1.0 (``eco1-1`` with ``signoff-4`` and ``eco2-1``
 with ``signoff-5``) only in the repair buffers of the changes' own nets, since
 the change stages now judge their repairs on the same extraction as
 sign-off. The clock arrivals, timing-model arcs, abstracts and scan chains of
-``eco1-2`` and ``eco2-2`` were measured on those layouts in ``clock-1``.
+``eco1-2`` and ``eco2-2`` were measured on those layouts in ``clock-1``. The
+layout of ``eco3`` is built on ``eco2-2``, and its figures come from
+``eco3-1``.
 
 .. figure-source: signoff-3
 
@@ -46,13 +49,14 @@ nearest to their limits:
      - 138.25 ps
      - 150 ps at most
 
-.. figure-source: release-2
+.. figure-source: release-2, eco3-1
 
-The two functional changes pass too, ``eco1`` and ``eco2``, both in
-``release-2`` (see "Revisions"). Release 1.1 is still not signed off as a
+The first two functional changes pass too, ``eco1`` and ``eco2``, both in
+``release-2`` (see "Revisions"), and the third change, ``eco3``, passes the
+whole sign-off in ``eco3-1``. The release is still not signed off as a
 whole, because ``signoff/pending`` lists two open items:
 
-- The global route of ``route-8``, on which both changes are built, leaves 6
+- The global route of ``route-8``, on which the changes are built, leaves 6
   tracks over its adjusted capacity on six gcell edges of the ACS array, and
   5 on five edges after the repairs, before detailed routing. Every one of
   these edges has free tracks, and detailed routing then routes with no
@@ -67,13 +71,15 @@ whole, because ``signoff/pending`` lists two open items:
   only while the input amplitude stays within 0.4% of 12 (specification,
   "Alignment monitor"). The testbench checks the rotated case as not
   flagged. A phase flag needs a measure other than path-metric growth, and
-  no third change was built.
+  no change was built for it.
 
 The hand-off views are built by ``make views`` into ``build/flow/views``,
-and by ``make eco1-views`` and ``make eco2-views`` into ``build/eco1/views``
-and ``build/eco2/views``, from the layouts ``route-8``, ``eco1-2`` and
-``eco2-2``. Each folder holds the same set of files, and the GDS of each is
-the one that its sign-off run judged. The SPEF views, and the timing models
+and by ``make eco1-views``, ``make eco2-views`` and ``make eco3-views`` into
+the ``views`` folder of each change (``build/eco1/views`` and so on), from
+the layouts ``route-8``, ``eco1-2``, ``eco2-2`` and ``eco3-1``. Each
+folder holds the same set of files. The GDS of each of the first three is the
+one that its sign-off run judged, and that of ``eco3`` is the final GDS of
+``eco3-1``. The SPEF views, and the timing models
 built on them, come from OpenRCX as sign-off extracts, so they differ
 slightly from those of release 1.0, which took the router's extraction
 (run record ``extract-1``).
@@ -267,8 +273,9 @@ below from the edge at that register. The SDC views name that register with
 ``u_branch_metric.bm_choice[117]`` for ``clk`` and
 ``u_ring_node.byte_index[0]`` for ``ring_clk``. In ``eco2`` the three new
 ring flops move the mean of the ring tree, and ``ring_clk`` refers to
-``u_ring_node.growth_held[1]``. The chip's tree to the neighbours must
-therefore match the insertion delays above.
+``u_ring_node.growth_held[1]``. The ring flop of ``eco3`` moves it again,
+and there ``ring_clk`` refers to ``u_ring_node.config_flip``. The chip's tree
+to the neighbours must therefore match the insertion delays above.
 
 .. list-table:: Functional mode (``clk`` 12.5 ns, ``ring_clk`` 40 ns)
    :header-rows: 1
@@ -435,7 +442,7 @@ from ``scan_in[i]`` to ``scan_out[i]``, with no inversion along the chain.
 No chain crosses a clock domain. New flops of a functional change join the
 chain of their neighbours, so the chain lengths differ by revision.
 
-.. figure-source: route-8, eco1-2, eco2-2, clock-1, release-2
+.. figure-source: route-8, eco1-2, eco2-2, eco3-1, clock-1, release-2
 
 .. list-table::
    :header-rows: 1
@@ -445,8 +452,10 @@ chain of their neighbours, so the chain lengths differ by revision.
      - Base (``route-8``)
      - ``eco1`` (``eco1-2``)
      - ``eco2`` (``eco2-2``)
+     - ``eco3`` (``eco3-1``)
    * - 0
      - ``clk``
+     - 737
      - 737
      - 737
      - 737
@@ -455,26 +464,36 @@ chain of their neighbours, so the chain lengths differ by revision.
      - 738 each
      - 738 each
      - 738 each
+     - 738 each
    * - 3
      - ``clk``
      - 737
      - 744
      - 744
-   * - 4, 5 and 6
+     - 744
+   * - 4 and 6
      - ``clk``
      - 738 each
      - 738 each
      - 738 each
+     - 738 each
+   * - 5
+     - ``clk``
+     - 738
+     - 738
+     - 738
+     - 739
    * - 7
      - ``ring_clk``
      - 111
      - 111
      - 114
+     - 115
 
-The lengths are those that our floorplan check counts on each layout, and
-our scan shift run in ``release-2`` passed through every chain of the final
-netlist of all three. The longest chain sets the shift length, 738 cycles in
-the base and 744 in ``eco1`` and ``eco2``.
+The lengths are those that our floorplan check counts on each layout. Our
+scan shift run passed through every chain of the final netlist of the first
+three in ``release-2`` and of ``eco3`` in ``eco3-1``. The longest chain sets
+the shift length, 738 cycles in the base and 744 in the three changes.
 
 In scan shift the tester holds ``test_mode`` and ``scan_en`` at 1 and runs
 both clocks at 20 MHz at most. ``scan_en`` is also the test enable of every
@@ -495,13 +514,13 @@ The SRAM macros come with typical Liberty only. Sign-off and the flow use
 those views at every corner, with a 10% derate on the macros' own delays.
 The following figures therefore rest on them and are estimates:
 
-.. figure-source: route-8, clock-1, signoff-3, signoff-4, signoff-5
+.. figure-source: route-8, clock-1, eco3-1, signoff-3, signoff-4, signoff-5
 
 - Every path into or out of a macro at the slow and fast corners.
 - The read data of a macro is held for only about 1 ns after the next rising
   edge, and the views have no arc for it. The margin of its capture
-  registers (0.220 ns or more in all three layouts, ``clock-1``) is a clock
-  arrival margin and assumes that hold time.
+  registers (0.220 ns or more in all four layouts, ``clock-1`` and
+  ``eco3-1``) is a clock arrival margin and assumes that hold time.
 - The macros' power, from their typical views and the 8 mW per macro that
   the specification assumes, and with it the power and IR drop above. The
   macros make up 116.4 mW of that power in ``signoff-3``.
@@ -516,16 +535,18 @@ Revisions
 ---------
 
 Each functional change is a layout stage on the routed database of the
-revision before it, ``eco1`` on the base and ``eco2`` on ``eco1``. The base
-netlist, macro placement and clock tree stay as they are. A change takes
-spare cells that the base placed for it, and adds a few cells of its own.
-Pins and outline are frozen, so all three revisions have the same abstract
-geometry, pin boxes and supply straps, and the port budgets, supply and
-reset sequencing above hold for each. What
-differs for the chip is the erasure input, one status bit, the timing models
-and, in ``eco2``, the reference register of the ring ports.
+revision before it, ``eco1`` on the base, ``eco2`` on ``eco1`` and ``eco3``
+on ``eco2``. The base netlist, macro placement and clock tree stay as they
+are. A change takes spare cells that the base placed for it. ``eco1`` and
+``eco2`` also add a few cells of their own, while ``eco3`` is made in metal
+only and adds none. Pins and outline are frozen, so all four revisions have
+the same abstract geometry, pin boxes and supply straps, and the port
+budgets, supply and reset sequencing above hold for each. What differs for
+the chip is the erasure input, one status bit, the erasure switch, the timing
+models and, in ``eco2`` and ``eco3``, the reference register of the ring
+ports.
 
-.. figure-source: route-8, eco1-2, eco2-2, release-2
+.. figure-source: route-8, eco1-2, eco2-2, eco3-1, release-2
 
 .. list-table::
    :header-rows: 1
@@ -550,14 +571,19 @@ and, in ``eco2``, the reference register of the ring ports.
      - ``eco2-2``
      - ``release-2``
      - SIGNOFF PASS
+   * - ``eco3``
+     - ``WINDOW`` bit 4 (``ERASE_EN``) switches the erasures
+     - ``eco3-1``
+     - ``eco3-1``
+     - PASS, 30 checks with the frozen table
 
-The two changes add the frozen check to the base's checks. It compares each
+The changes add the frozen check to the base's checks. It compares each
 layout with the one that the change starts from and finds no change to the
 logic, clock tree, placement, pins, pin order or outline beyond the cells
 that the change lists. The figures that the changes move are these, with
 those of the base given in the sections above:
 
-.. figure-source: eco1-2, eco2-2, release-2
+.. figure-source: eco1-2, eco2-2, eco3-1, release-2
 
 .. list-table::
    :header-rows: 1
@@ -565,40 +591,51 @@ those of the base given in the sections above:
    * - Figure
      - ``eco1-2`` (``release-2``)
      - ``eco2-2`` (``release-2``)
+     - ``eco3-1`` (``eco3-1``)
    * - Setup slack, slow corner
      - +0.111 ns
      - +0.111 ns
+     - +0.109 ns
    * - Hold slack, fast corner
+     - +0.114 ns
      - +0.114 ns
      - +0.114 ns
    * - Clock-pin slew, typical corner
      - 138.25 ps
      - 138.25 ps
+     - 138.25 ps
    * - Port skew of ``clk``, slow corner
      - 0.254 ns (68 port registers)
+     - 0.255 ns (68 port registers)
      - 0.255 ns (68 port registers)
    * - Port skew of ``ring_clk``, slow corner
      - 0.085 ns (66 port registers)
      - 0.091 ns (67 port registers)
+     - 0.092 ns (68 port registers)
    * - Static IR drop on VPWR
+     - 0.39% (7.03 mV)
      - 0.39% (7.03 mV)
      - 0.39% (7.03 mV)
    * - Static IR drop on VGND
      - 0.36% (6.49 mV)
      - 0.36% (6.50 mV)
+     - 0.36% (6.50 mV)
    * - Power on the workload, typical corner (estimate)
      - 212.7 mW
+     - 212.8 mW
      - 212.8 mW
    * - Cells of the layout before moved, resized or removed (200 at most)
      - 0
      - 10
+     - 0
    * - Spare cells used, cells added
      - 75, 58
      - 28, 45
+     - 8, 0
 
-In both changes the worst setup path runs from a stage 5 metric register
-of the branch-metric unit (``u_branch_metric.stage5_metric[28]``) into the
-ACS array. The erasure gates sit just ahead of these registers.
+In all three changes the worst setup path runs from a stage 5 metric
+register of the branch-metric unit (``u_branch_metric.stage5_metric[28]``)
+into the ACS array. The erasure gates sit just ahead of these registers.
 
 Erasures (``eco1``)
 ~~~~~~~~~~~~~~~~~~~
@@ -681,3 +718,96 @@ whose leaf they take, and the seven gates of the old read cone of
 ``ring_out_data[2]``, which are removed. In ``release-2`` the bench runs, the
 sticky-bit test among them, pass on the RTL and on the netlist of
 ``eco2-2``.
+
+Erasure switch (``eco3``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``eco3``, bit 4 of ``WINDOW`` (0x01) is ``ERASE_EN``, read/write with
+reset value 0. Bits 3:0 still hold the window code, and bits 7:5 read 0.
+While ``ERASE_EN`` is 0, an erased step decodes as the base decodes it, and
+the mark on ``in_erase`` is ignored. While it is 1, the step's branch metrics
+are forced to zero as in ``eco1`` and ``eco2``. A ring reset clears
+the bit, so ``eco3`` decodes like the base until the chip writes it. Note that
+every write of ``WINDOW`` also writes the switch, so software must set bit 4
+in each write of ``WINDOW`` to keep erasures on.
+
+A read of ``WINDOW`` returns the ring's copy of the bit, so it reads back at
+once what was written. The core takes the bit with the rest of the
+configuration, through the same toggle and load as the window code and the
+threshold. A write of ``WINDOW`` therefore also restarts the monitor's window,
+as it does in the other revisions. Let E be the rising edge of ``ring_clk``
+that ends the write's data byte. The core loads the bit between E + 65 ns and
+E + 90 ns, and a step that enters the block on a rising edge of ``clk``
+decodes as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step taken at the input
+     - ``ERASE_EN`` that it decodes with
+   * - at E - 10 ns or earlier
+     - the old value
+   * - between E - 10 ns and E + 15 ns (two steps at most)
+     - either value
+   * - at E + 15 ns or later
+     - the new value
+
+A ring frame is three ring bytes long, so two writes of ``WINDOW`` end at
+least 120 ns apart, and the first is loaded before the second. These bounds
+come from counting clock edges through the toggle's synchronizer and the
+erase pipeline. No bench run of the switch was made in ``eco3-1``.
+
+Each reset acts on the bit as on the rest of the configuration:
+
+- A ring reset alone clears the ring's copy at once. The core's copy is 0 at
+  the latest 90 ns after the ring reset is released (R), so erased steps that
+  enter from R + 15 ns decode as the base, and those before may still be
+  forced.
+- A core reset alone clears the core's copy, and the ring keeps its own. The
+  core loads it again four ``clk`` cycles after its release, before the first
+  step taken after the release reaches the forcing stage, so every step after
+  a core reset decodes with the ring's setting.
+- Both resets together leave both copies at 0.
+
+The change uses two spare flops of the ring node. ``u_ring_node.erase_enable``
+holds the ring's copy on ``ring_clk``, and ``u_ring_node.cfg_erase_enable``
+holds the core's copy on the gated ``clk`` leaf of the configuration. The
+path between them is part of the configuration crossing, which the
+constraints bound to one ``clk`` period with no hold check. Both SDC views
+name ``cfg_erase_enable`` in that bound, and so differ from those of
+``eco2`` there. The ring tree has 115 register pins and the ``clk`` tree
+5,180.
+
+.. figure-source: eco3-1
+
+For the chip, ``eco3`` differs from ``eco2`` in these views:
+
+- The SDC views refer the ring ports to ``u_ring_node.config_flip`` (see
+  "Port timing").
+- The timing models have the same pins, arcs and pin capacitances as those of
+  ``eco2``. ``ring_in_data[4]``, which now also feeds the new ring flop, needs
+  up to 0.08 ns more setup time and 0.07 ns less hold time at the slow corner
+  (up to 4.20 ns of setup). Every other arc moves by 0.02 ns at most, and the
+  minimum ``ring_clk`` period stays at 9.8 ns.
+- The abstract is the same as that of ``eco2``, byte for byte.
+- Scan chain 5 holds 739 flops and chain 7 holds 115, one more each (see
+  "Scan and test mode").
+
+The earliest and latest arrivals of both clocks in ``eco3-1`` are those of
+``eco2-2`` at every corner, with and without OCV, to the picosecond. The
+latest ``clk`` pin is reached at 3.270 ns with OCV at the slow corner
+(3.114 ns nominal), and the latest ``ring_clk`` pin at 1.772 ns. Our own
+clock-tree check of ``eco3-1`` gives the same 3.270 ns and a smallest macro
+capture margin of 0.220 ns.
+
+.. figure-source: eco3-1
+
+The layout ``eco3-1`` has every cell of ``eco2-2`` in the same place with
+the same master, the fill included. Eight spares are rewired: the two flops,
+three ``mux2_2`` of the ring node (the write and read multiplexers and a
+repeater), one ``inv_2`` of the monitor group and an ``inv_2`` and an
+``and2_2`` of the branch-metric group. The two flops are renamed to their
+registers, and 28 nets are routed again. The layers up to li1 are therefore
+those of ``eco2-2``, which we also compared in the GDS around every changed
+pin contact. The contacts from li1 to met1 (mcon) do change, with 22 removed
+and 29 added on the rerouted nets, as do met1 to met4 and their vias.

@@ -44,3 +44,18 @@ burwell_vd-eco2,setup_slack_ns,0.112176
 burwell_vd-eco2,synth_cells,48309
 burwell_vd-eco2,timed_endpoints,27158
 burwell_vd-eco2,wire_length_um,3.85661e+06
+burwell_vd-eco3,bench_latency_cycles,206
+burwell_vd-eco3,bench_throughput_mbps,880
+burwell_vd-eco3,cell_area_um2,527123
+burwell_vd-eco3,core_area_um2,4.2896e+06
+burwell_vd-eco3,die_area_um2,4.33478e+06
+burwell_vd-eco3,excepted_endpoints,3762
+burwell_vd-eco3,exceptions,16
+burwell_vd-eco3,hold_slack_ns,0.113952
+burwell_vd-eco3,max_delays_ns,62.5
+burwell_vd-eco3,period_ns,12.5
+burwell_vd-eco3,power_mw,212.764
+burwell_vd-eco3,setup_slack_ns,0.108675
+burwell_vd-eco3,synth_cells,49592
+burwell_vd-eco3,timed_endpoints,27170
+burwell_vd-eco3,wire_length_um,3.85885e+06
