@@ -248,3 +248,11 @@ typical-only SRAM views, so it is an estimate.
      - n/a
      - n/a
      - insertion 3.259 / 3.261 / 3.270 ns (own check, was 3.215 / 3.218 / 3.219), capture margin 0.220 ns or more
+   * - `eco3-1 <eco3-1.rst>`_
+     - the erasure switch in metal only on eco2-2 (8 spares, 28 nets routed again, no cell added or moved); whole sign-off SIGNOFF PASS with the frozen table; own checks pass
+     - +0.109 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - n/a
+     - 0 (KLayout deck), LVS clean
+     - same cells and places as eco2-2; utilization 44.5%
