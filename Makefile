@@ -271,19 +271,22 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 endif
 
 # Sign-off of every revision
-# The four runs go side by side, each in a folder of its own, and then our
-# own checks of each layout.
-SIGNOFF_JOBS ?= 4
+# The runs go two at a time, each in a folder of its own, and then our own
+# checks of each layout. Four side by side ran out of the machine's 48 GB,
+# and the kernel ended one of them.
+SIGNOFF_JOBS ?= 6
 
 signoff: views eco1-views eco2-views eco3-views eco1-src eco2-src eco3-src eco1-synth eco2-synth eco3-synth
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/base > build/signoff-base.log 2>&1 & base=$$!; \
 	signoff run $(CONFIG) -D rev=eco1 -D flow=build/eco1 -j $(SIGNOFF_JOBS) --out build/signoff/eco1 > build/signoff-eco1.log 2>&1 & eco1=$$!; \
+	wait $$base || status=1; wait $$eco1 || status=1; \
 	signoff run $(CONFIG) -D rev=eco2 -D flow=build/eco2 -D constraints=$(ECO_CONSTRAINTS_eco2) -j $(SIGNOFF_JOBS) --out build/signoff/eco2 > build/signoff-eco2.log 2>&1 & eco2=$$!; \
 	signoff run $(CONFIG) -D rev=eco3 -D flow=build/eco3 -D constraints=$(ECO_CONSTRAINTS_eco3) -j $(SIGNOFF_JOBS) --out build/signoff/eco3 > build/signoff-eco3.log 2>&1 & eco3=$$!; \
+	wait $$eco2 || status=1; wait $$eco3 || status=1; \
 	for revision in base eco1 eco2 eco3; do \
-		eval wait \$$$$revision || status=1; \
 		echo "== sign-off of $$revision"; grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' build/signoff-$$revision.log; \
+		grep -q '^SIGNOFF' build/signoff-$$revision.log || { echo "sign-off of $$revision ended without a verdict"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \

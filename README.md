@@ -120,10 +120,10 @@ again.
 | --- | --- |
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the model's checks, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check, and the scan shift and four-state runs |
 | `make final` | synthesis, floorplan, placement, clock tree, routing, routed repair and GDS of the base in `build/flow/` |
-| `make eco1`, `make eco2` | the functional changes, each a layout stage on the routed database of the revision before it, in `build/eco1/` and `build/eco2/` |
-| `make eco1-src eco1-bench eco1-synth` (and `eco2-`) | the patched copies of the sources, their model checks and bench runs, and their synthesis |
-| `make views` | hand-off views of all three revisions, each in its `views/` folder (`make eco1-views` or `eco2-views` makes the views of one change): GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
-| `make signoff` | all three revisions from a clean checkout, their views, the three sign-off runs side by side, and our own checks of each layout |
+| `make eco1`, `make eco2`, `make eco3` | the functional changes, each a layout stage on the routed database of the revision before it, in `build/eco1/` to `build/eco3/`; `eco3` in metal only |
+| `make eco1-src eco1-bench eco1-synth` (and `eco2-`, `eco3-`) | the patched copies of the sources, their model checks and bench runs, and their synthesis |
+| `make views` | hand-off views of all four revisions, each in its `views/` folder (`make eco1-views`, `eco2-views` or `eco3-views` makes the views of one change): GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
+| `make signoff` | all four revisions from a clean checkout, their views, the four sign-off runs side by side, and our own checks of each layout |
 | `make cases` | the testbench cases from the reference model |
 
 `.ci/run` installs what the checks need and runs `make ci`.
@@ -136,9 +136,9 @@ step that each runs. Only SIGNOFF PASS is signed off.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification (`spec.rst`), interface and registers (`interface.rst`), integration notes (`integration.rst`), design review (`design_review.rst`) |
+| `doc/` | specification (`spec.rst`), interface and registers (`interface.rst`), integration notes (`integration.rst`), design review (`design_review.rst`), plan of the erasure switch (`erasure_switch_plan.rst`) |
 | `rtl/` | SystemVerilog of the base, one module per file, top `burwell_vd` |
-| `eco/` | the two functional changes as patches to a copy of the sources, and the make include that applies them |
+| `eco/` | the three functional changes as patches to a copy of the sources, and the make include that applies them |
 | `tb/` | the self-checking testbench, the scan shift and four-state benches, SRAM models |
 | `model/` | the reference model, which writes `tests/cases/` |
 | `constraints/` | SDC for the functional and scan shift modes |
