@@ -256,3 +256,11 @@ typical-only SRAM views, so it is an estimate.
      - n/a
      - 0 (KLayout deck), LVS clean
      - same cells and places as eco2-2; utilization 44.5%
+   * - `release-3 <release-3.rst>`_
+     - make signoff from a clean checkout of 21d3700 (release 1.2), run once: base, eco1, eco2 and eco3 SIGNOFF PASS with the lock compared; own checks pass on all four
+     - +0.160 / +0.111 / +0.111 / +0.109 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - n/a
+     - 0 (KLayout deck), LVS clean
+     - layouts identical to route-8, eco1-2, eco2-2 and eco3-1

@@ -15,43 +15,59 @@ macros in rows along the north and south edges, the front end and the ACS
 array in the band between them, and SV4 and SV5 at its east end (picture of
 `build/flow/final.def` from `scripts/layout_picture.tcl`, run `route-8`).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 holds three revisions of the block, each laid out and run
+Release 1.2 holds four revisions of the block, each laid out and run
 through the whole sign-off on its own. Every functional change lives in the
 revision named beside it and in each revision after it:
 
-| Revision | Contents | Layout | Sign-off |
+| Revision | Contents | Layout | Sign-off (`release-3`) |
 | --- | --- | --- | --- |
-| base | the frozen design (RTL freeze, specification) | `route-8`, `make final` | `release-2`: **SIGNOFF PASS**, 29 checks (the lock check N/A in the clone) |
-| eco1 | base plus erasures (`eco/eco1.patch`) | `eco1-2`, `make eco1` on the routed base | `release-2`, run again on b5f4660: **SIGNOFF PASS**, 30 checks with the frozen table |
-| eco2 | eco1 plus the sticky status bit (`eco/eco2.patch`) | `eco2-2`, `make eco2` on the routed eco1 | `release-2`, run again on b5f4660: **SIGNOFF PASS**, 30 checks with the frozen table |
+| base | the frozen design (RTL freeze, specification) | `route-8`, `make final` | **SIGNOFF PASS**, 30 checks |
+| eco1 | base plus erasures (`eco/eco1.patch`) | `eco1-2`, `make eco1` on the routed base | **SIGNOFF PASS**, 31 checks with the frozen table |
+| eco2 | eco1 plus the sticky status bit (`eco/eco2.patch`) | `eco2-2`, `make eco2` on the routed eco1 | **SIGNOFF PASS**, 31 checks with the frozen table |
+| eco3 | eco2 plus the erasure switch, `WINDOW` bit 4 (`eco/eco3.patch`), in metal only | `eco3-1`, `make eco3` on the routed eco2 | **SIGNOFF PASS**, 31 checks with the frozen table (`base_layers` kept) |
 
-There is no third change. A phase flag built on the growth of the
-un-normalized path metric was studied in the reference model and reviewed
-before any RTL, and withdrawn, because that growth follows the input
-amplitude more than the phase (see below and `doc/design_review.rst`).
+The erasure switch makes the forcing of `eco1` depend on a ring bit,
+`ERASE_EN` (reset 0, so erased steps decode as the base until it is set),
+which the core takes with the configuration load. It is built on `eco2`'s
+routed database from eight spare cells and 28 rerouted nets: no cell is
+added, removed, moved or resized, fill, taps and ties stay, and sign-off's
+frozen check keeps `base_layers` against `eco2`'s final DEF, so the next
+stepping reuses every mask up to li1 (the li1-to-met1 contacts and the
+metals change). Its plan was reviewed before any RTL (design review,
+findings 28 to 36; `doc/erasure_switch_plan.rst`).
 
-Since release 1.0 (commit e150cfb, which still builds it):
+![Nets of the erasure switch](runs/images/eco3_change.png)
 
-- The monitor study, cases and bench cover blocks misaligned by one, two and
-  three 8PSK symbols, and the frozen design flags all three at the default
-  window and threshold.
-- The flow's own timing reads parasitics from OpenRCX, as sign-off does, in
-  place of the router's extraction, which read setup 0.14 ns worse
-  (`extract-1`). The base layout is unchanged; the erasure change rebuilt
-  with it stops its repairs after two rounds and adds 58 cells instead of 47
-  (`eco1-2`), and the sticky-bit change on it keeps its counts (`eco2-2`).
-- Further mutant draws on both changes drew the changed logic 16 times, and
-  the survivors in the shared logic got tests (`mutants-1`).
-- The cells on the last overflowing gcell edges were found, and a fourth
-  attempt at them made (`congestion-2`); the congestion maps now include
-  met4.
+The 28 nets that the erasure switch routed again, alone over the layout:
+from the ring node under the north macro row down to the monitor and west
+to the branch metric unit (picture of `build/eco3/final.def` from
+`scripts/change_picture.tcl`, run `eco3-1`).
+
+Since release 1.1 (commit 6538a22, which still builds it):
+
+- The erasure switch (`eco3-1`): patch, metal-only stage, views, own checks
+  and sign-off, with the bench runs `switch_write` and `switch_resets`, and
+  mutant draws with seeds 1 to 12, which drew the changed logic five times
+  and caught it each time.
+- The checks that the mutant draws of `mutants-1` added for shared logic run
+  in the base bench. Of the four survivors left open, one is killed by a new
+  sweep of configuration loads and three are equivalent (the ACS pair
+  difference never exceeds 45, a model check). Five survivors of the third
+  change's draws in the branch metric unit: one killed by the new case
+  `pair_ties`, four equivalent (`mutants-2`).
+- Our own clock checks read the final stage's OpenRCX SPEF, the same files
+  that sign-off extracts, and fail on a missing one; insertion reads 43 to
+  51 ps more than before (`clock-1`). The integration notes give clock
+  arrivals and view arcs measured on `eco1-2`, `eco2-2` and `eco3-1`.
+- The GDS and the views are made again only when the content of their
+  inputs changes.
 
 Our own checks (scan shift through every chain, the four-state run, clock
-insertion and capture registers, floorplan and utilization) pass on all
-three layouts. The release is **not signed off** as a whole, because two
-items stay in `signoff/pending`:
+insertion and capture registers on the final stage's parasitics, floorplan
+and utilization) pass on all four layouts in the same run. The release is **not signed off** as a whole,
+because two items stay in `signoff/pending`:
 
 - Global routing: 6 tracks over the adjusted capacity on six gcell edges of
   the ACS array, 5 on five edges after the repairs (best seen: 2 tracks in
@@ -61,7 +77,7 @@ items stay in `signoff/pending`:
   Four fixes were tried: measured layer adjustments, padding in the ACS
   columns, a tighter density cap on the array, and a lower routability
   target for the cells that draw the long wires (`congestion-1`,
-  `congestion-2`).
+  `congestion-2`). The changes are built on this layout and keep it.
 - Carrier phase: the monitor flags a misaligned block but not a carrier
   rotated by pi/8. Three path-metric measures were studied: the normalized
   growth stays at the aligned rate, and the growth of the un-normalized
@@ -70,37 +86,43 @@ items stay in `signoff/pending`:
   "Alignment monitor"). A phase flag needs a measure outside path-metric
   growth, which the requirements do not provide for.
 
-The figures below come from the layouts that commit 7d4e07a builds and the
-release run `release-2` (`make signoff` from a clean checkout of that
-commit), with our own checks of each layout in the same run. In that run one
-coverage run of the sticky-bit change failed on a new bench check whose
-random window was too short; commit b5f4660 lengthens it, and both changes
-then ran the whole sign-off again in the same clone, with the same layouts.
-Later commits add records and documents, and put the extraction call of the
-final stage, the change stages and the views in one procedure (d8898de), with
-which all three layouts rebuild to the same DEFs and SPEF.
+The figures below come from the release run `release-3`: `make signoff`
+from a clean checkout of commit 21d3700, run once without interruption, with
+our own checks of each layout in the same run. Its four final DEFs are byte
+for byte those of the project's build (`route-8`, `eco1-2`, `eco2-2`,
+`eco3-1`). Later commits change the CI script's package step (numpy from the
+distribution where pip is refused), the README and the run records.
 
-| Target (specification) | Limit | base | eco1 | eco2 | Run |
+| Target (specification), all from `release-3` | Limit | base | eco1 | eco2 | eco3 |
 | --- | --- | --- | --- | --- | --- |
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +0.160 ns | +0.111 ns | +0.111 ns | release-2 |
-| Hold at every corner, both modes | slack >= 0 | +0.114 ns (ff) | +0.114 ns | +0.114 ns | release-2 |
-| Ring clock, scan shift | 40 ns, 50 ns | met | met | met | release-2 |
-| Port budgets and port skew | as locked | met, skew 0.251 ns of 0.5 | met, 0.254 ns | met, 0.255 ns | release-2 |
-| Clock-pin slew, typical corner | 150 ps | 138.3 ps | 138.3 ps | 138.3 ps | release-2 |
-| Slew, capacitance, fanout | Liberty and SDC | 19 of 19 | 19 of 19 | 19 of 19 | release-2 |
-| Clock insertion delay at every flop and macro pin, slow corner | 3.5 ns | 3.215 ns | 3.218 ns | 3.219 ns | release-2, own check |
-| No capture register clocked after its macro | margin >= 0 | 0.213 ns or more | passes | passes | release-2, own check |
-| Throughput | 880 Mbit/s | 880 Mbit/s | 880 Mbit/s | 880 Mbit/s | release-2, bench workload |
-| Latency | 290 cycles | 206 cycles | 206 cycles | 206 cycles | release-2, bench workload |
-| Die area (outline goal) | at most 4,425,000 um2 | 4,334,785 um2, 2,629.8 x 1,648.3 um (1.60:1) | same outline | same outline | release-2 goals |
-| Utilization of the area left by macros and halos | 44% (43% to 45%) | 44.4% | 44.4% | 44.5% | release-2, own check |
-| Signal layers | met1 to met4 | met1 to met4, met5 supply only | same | same | release-2 |
-| Static IR drop per rail, 8 mW per macro | 3% | 0.39% (6.99 mV) | 0.39% | 0.39% | release-2 |
-| Power, workload, typical corner | none | 212.2 mW | 212.7 mW | 212.8 mW | release-2 |
-| Moved or resized start cells | at most 200 | n/a | 0 (58 added) | 3 moved, 7 removed (45 added) | eco1-2, eco2-2 (extract-1) |
-| DRC and LVS | clean | 0 markers, LVS clean | clean | clean | release-2 |
-| Bench coverage (lines, branches) | 90% | 100%, 99.3% | 100%, 100% | 100%, 100% | release-2 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30, 20 | 30, 20 | release-2; further draws in mutants-1 |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +0.160 ns | +0.111 ns | +0.111 ns | +0.109 ns |
+| Hold at every corner, both modes | slack >= 0 | +0.114 ns (ff) | +0.114 ns | +0.114 ns | +0.114 ns |
+| Ring clock, scan shift | 40 ns, 50 ns | met | met | met | met |
+| Port budgets and port skew | as locked | met, skew 0.251 ns of 0.5 | met, 0.254 ns | met, 0.255 ns | met, 0.255 ns |
+| Clock-pin slew, typical corner | 150 ps | 138.3 ps | 138.3 ps | 138.3 ps | 138.3 ps |
+| Slew, capacitance, fanout | Liberty and SDC | 19 of 19 | 19 of 19 | 19 of 19 | 19 of 19 |
+| Clock insertion delay at every flop and macro pin, slow corner (own check) | 3.5 ns | 3.259 ns | 3.261 ns | 3.270 ns | 3.270 ns |
+| No capture register clocked after its macro (own check) | margin >= 0 | 0.221 ns or more | 0.221 ns or more | 0.220 ns or more | 0.220 ns or more |
+| Throughput | 880 Mbit/s | 880 Mbit/s | 880 Mbit/s | 880 Mbit/s | 880 Mbit/s |
+| Latency | 290 cycles | 206 cycles | 206 cycles | 206 cycles | 206 cycles |
+| Die area (outline goal) | at most 4,425,000 um2 | 4,334,785 um2, 2,629.8 x 1,648.3 um (1.60:1) | same outline | same outline | same outline |
+| Utilization of the area left by macros and halos (own check) | 44% (43% to 45%) | 44.4% | 44.4% | 44.5% | 44.5% |
+| Signal layers | met1 to met4 | met1 to met4, met5 supply only | same | same | same |
+| Static IR drop per rail, 8 mW per macro | 3% | 0.39% (6.99 mV) | 0.39% (7.03 mV) | 0.39% (7.03 mV) | 0.39% (7.03 mV) |
+| Power, workload, typical corner | none | 212.2 mW | 212.7 mW | 212.8 mW | 212.8 mW |
+| Start cells moved, resized or removed: own count (`flow/eco_count.tcl`) | at most 200 | n/a | 0, 58 added | 10: 3 moved, 7 removed, 45 added | 0, 0 added (8 spares rewired) |
+| The same by sign-off's frozen check | at most 200 | n/a | 0 removed, 51 added | 10 removed, 45 added | 2 removed, 2 added |
+| DRC and LVS | clean | 0 markers, LVS clean | clean | clean | clean |
+| Bench coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30, 20 | 30, 20 | 30, 20 |
+
+The two cell counts differ by a counting rule, and either count stays far
+below the limit. The frozen check leaves out cells with no output (the 7
+antenna diodes of `eco1`, 3 of `eco2`), and it matches cells by name, so a
+spare flop renamed to its register counts as removed and added (3 in `eco2`,
+2 in `eco3`), where our count follows the spare to its new name and sees a
+move in `eco2` and nothing in `eco3`, whose flops stay where they were
+(`eco1-1`, `eco2-1`, `eco3-1`).
 
 SRAM timing, power and IR drop rest on the macros' typical-only views, so
 their figures are estimates. The RTL of the base is frozen at commit 9b44ec3
