@@ -99,17 +99,12 @@ $(ECO_ROOT)/%/bench.done: $(ECO_ROOT)/%/bench.inputs
 # views and the copy's constraints
 $(foreach revision,$(ECO_REVISIONS),$(revision)-synth): eco%-synth: $(ECO_ROOT)/eco%/synth.v
 
-$(ECO_ROOT)/eco1/lib/%.lib: $(BUILD)/lib/%.lib
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_ROOT)/eco2/lib/%.lib: $(BUILD)/lib/%.lib
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_ROOT)/eco3/lib/%.lib: $(BUILD)/lib/%.lib
-	@mkdir -p $(@D)
-	cp $< $@
+define eco_lib_rule
+$(ECO_ROOT)/$(1)/lib/%.lib: $(BUILD)/lib/%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_lib_rule,$(revision))))
 
 # The stage hashes only the copy's RTL, so that a change of its documents or
 # tests does not synthesize again.

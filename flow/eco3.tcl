@@ -279,7 +279,6 @@ connect $config_register SCD $core_bit
 # forcing gate stands about 1.2 mm away, so a mux with its select tied low
 # repeats the bit at the ring node and two inverters at the monitor and the
 # branch metric unit.
-set forcing_point [centre [lindex $keep_inverters 0]]
 set x 0
 set y 0
 foreach inst $keep_inverters {

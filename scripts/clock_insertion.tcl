@@ -43,8 +43,8 @@ set_propagated_clock [all_clocks]
 # must be there and newer than the database, and an extraction made here for
 # the typical corner, for which the flow writes none. Other databases are
 # extracted in the session, as no stage before the final one writes a SPEF.
+source scripts/stage_parasitics.tcl
 if {[file tail $database] eq "final.odb"} {
-  set spef [file rootname $database]_$corner.spef
   if {$corner eq "typical"} {
     set def [file rootname $database].def
     if {![file exists $def] || [file mtime $def] < [file mtime $database]} {
@@ -59,15 +59,12 @@ if {[file tail $database] eq "final.odb"} {
     set ::env(THREADS) $threads
     extract_openrcx $def $prefix [list typical $rules.$rc.calibre]
     set spef ${prefix}_typical.spef
-  } elseif {![file exists $spef]} {
-    error "no $spef for $database; the final stage writes it"
-  } elseif {[file mtime $spef] < [file mtime $database]} {
-    error "$spef is older than $database"
+  } else {
+    set spef [final_spef $database $corner]
   }
   read_spef $spef
   set parasitics "OpenRCX SPEF $spef"
 } else {
-  source scripts/stage_parasitics.tcl
   extract_in_session $rules.$rc.calibre
   set parasitics "extracted in the session with the $rc RC rules"
 }
@@ -101,7 +98,6 @@ proc pin_name {iterm} {
 
 # Every clock net must carry parasitics, or its arrivals come out early and
 # still look plausible.
-source scripts/stage_parasitics.tcl
 lassign [unannotated_clock_drivers [lmap sink $sinks {lindex $sink 0}]] nets bare
 puts "Parasitics: [llength $bare] of the drivers of $nets clock nets without them"
 if {[llength $bare]} {

@@ -5,18 +5,22 @@
 # a routed database there is extracted in the session with the maximum RC
 # rules and an unrouted one is estimated from placement. Returns the source
 # for the check's header line.
+proc final_spef {database corner} {
+  set spef [file rootname $database]_$corner.spef
+  if {![file exists $spef]} {
+    error "no $spef for $database; the final stage writes it"
+  }
+  if {[file mtime $spef] < [file mtime $database]} {
+    error "$spef is older than $database"
+  }
+  return $spef
+}
+
 proc read_stage_parasitics {block stage} {
   if {$stage eq "final"} {
-    set database $::env(BUILD)/final.odb
     set files {}
     foreach corner {slow fast} {
-      set spef $::env(BUILD)/final_$corner.spef
-      if {![file exists $spef]} {
-        error "no $spef for the final database; the final stage writes it"
-      }
-      if {[file mtime $spef] < [file mtime $database]} {
-        error "$spef is older than $database"
-      }
+      set spef [final_spef $::env(BUILD)/final.odb $corner]
       read_spef -corner $corner $spef
       lappend files [file tail $spef]
     }
