@@ -91,7 +91,10 @@ from a clean checkout of commit 21d3700, run once without interruption, with
 our own checks of each layout in the same run. Its four final DEFs are byte
 for byte those of the project's build (`route-8`, `eco1-2`, `eco2-2`,
 `eco3-1`). Later commits change the CI script's package step (numpy from the
-distribution where pip is refused), the README and the run records.
+distribution where pip is refused), the README and the run records, and
+merge repeated code in the clock scripts, the change rules and the eco3
+stage (2e688d4), after which the eco3 stage gives the same DEF and its own
+checks pass again.
 
 | Target (specification), all from `release-3` | Limit | base | eco1 | eco2 | eco3 |
 | --- | --- | --- | --- | --- | --- |
