@@ -270,6 +270,53 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	@grep '^ECO count: ' $(BUILD)/eco.log
 endif
 
+# Bench runs at other core periods
+# Every run of every revision on the RTL at each period of BENCH_PERIODS, one
+# line per run. Sign-off and the bench targets above keep 12.5 ns. The runs of
+# a revision go one after the other on one simulation thread, and make -j runs
+# the revisions side by side.
+BENCH_PERIODS ?= 12.5 11.111 10.0
+PERIOD_BENCH = build/bench-periods
+PERIOD_REVISIONS = base $(ECO_REVISIONS)
+period_tree_base = .
+$(foreach revision,$(ECO_REVISIONS),$(eval period_tree_$(revision) = $(ECO_ROOT)/$(revision)/src))
+$(PERIOD_BENCH)/%.txt: THREADS = 1
+
+.PHONY: bench-periods
+
+bench-periods: $(foreach revision,$(PERIOD_REVISIONS),$(PERIOD_BENCH)/$(revision).txt)
+	@cat $^ > $(PERIOD_BENCH)/summary.txt
+	@echo "bench-periods: $$(wc -l < $(PERIOD_BENCH)/summary.txt) runs at $(BENCH_PERIODS) ns, all passed"
+
+$(PERIOD_BENCH)/base.txt: FORCE
+$(foreach revision,$(ECO_REVISIONS),$(PERIOD_BENCH)/$(revision).txt): $(PERIOD_BENCH)/%.txt: $(ECO_ROOT)/%/src.sha256 FORCE
+
+$(PERIOD_BENCH)/%.txt:
+	@rm -rf $(PERIOD_BENCH)/$* $@
+	@mkdir -p $(PERIOD_BENCH)/$*
+	@logs=$(abspath $(PERIOD_BENCH)/$*); cd $(period_tree_$*) && \
+	top=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])') && \
+	files=$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') && \
+	rtl=$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') && \
+	$(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $$logs/runs.txt && \
+	test -s $$logs/runs.txt || { echo "$*: design.json lists no runs"; exit 1; }; \
+	status=0; \
+	for period in $(BENCH_PERIODS); do \
+		while read -r plusargs; do \
+			log=$$logs/$$(echo "$$plusargs $$period" | tr -d '+' | tr -c 'a-z0-9_.\n' '_').log; \
+			start=$$(date +%s.%N); verdict=FAIL; \
+			$(SIMULATOR) $(SIMULATOR_THREADS) --top $$top $$files tb/models/*.v $$rtl $(SIMULATOR_CELLS) \
+				$$plusargs +period_ns=$$period > $$log 2>&1 \
+				&& grep -v '$(SIMULATOR_NOTES)' $$log | tail -n 1 | grep -qx 'BENCH PASS' \
+				&& ! grep -q 'BENCH FAIL' $$log && verdict=PASS; \
+			seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+			printf '%-5s %-7s %-22s %s %6s s\n' $* $$period "$$plusargs" $$verdict $$seconds | tee -a $$logs/summary.new; \
+			[ $$verdict = PASS ] || { status=1; grep '^ERROR' $$log | head -n 5; }; \
+		done < $$logs/runs.txt; \
+	done; \
+	test $$status -eq 0 || { echo "$*: bench runs failed, logs in $$logs"; exit 1; }
+	@mv -f $(PERIOD_BENCH)/$*/summary.new $@
+
 # Sign-off of every revision
 # The runs go two at a time, each in a folder of its own, and then our own
 # checks of each layout. Four side by side ran out of the machine's 48 GB,

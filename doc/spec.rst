@@ -528,12 +528,15 @@ them.
 
 The monitor shares the minimum tree of the traceback start state. It sums the
 growth over windows of 2^(k+4) valid steps (16 to 2^19) and compares each sum
-with the threshold. A window of 16 steps lasts at least 200 ns, longer than
-the 120 ns that the ring needs to take a result, so every result reaches the
-ring. A misaligned block is told apart from noise reliably only over long
-windows and above about 10 dB. The default window is 1,024 steps with a
-threshold of 576, about 0.56 units per step, between the aligned rate (0.15)
-and the rate of every offset (0.71) at 12 dB.
+with the threshold. A window of 16 steps lasts at least 16 core cycles (200
+ns). The ring takes a result at most three ring cycles (120 ns) after its
+toggle flips, and the next result replaces it 15 core cycles after that flip at
+the earliest, so every result reaches the ring at any core period above 8 ns.
+How long a window lasts, and so the ring edge at which its result arrives,
+follows the core period. A misaligned block is told apart from noise reliably
+only over long windows and above about 10 dB. The default window is 1,024
+steps with a threshold of 576, about 0.56 units per step, between the aligned
+rate (0.15) and the rate of every offset (0.71) at 12 dB.
 
 Note that a carrier phase error cannot be seen in this growth. The code is
 transparent to rotations by multiples of pi/4, which the precoding removes.

@@ -264,3 +264,11 @@ typical-only SRAM views, so it is an estimate.
      - n/a
      - 0 (KLayout deck), LVS clean
      - layouts identical to route-8, eco1-2, eco2-2 and eco3-1
+   * - `bench-period-1 <bench-period-1.rst>`_
+     - every bench run of base, eco1, eco2 and eco3 on the RTL at core periods of 12.5, 11.111 and 10.0 ns (135 runs), all pass; the load and meeting sweeps aim from measured edges
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cfg_load and clear-wins mutants killed at all three periods
