@@ -4,10 +4,12 @@ Burwell-VD design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and each of them worked concrete cases through it.
 A second review of the plan and the requirements added four cases on the
-survivor memory and the crossings. Every case below held for the plan as it
-then stood, and the plan was changed, except in the review of the phase-flag
-plan, after which that plan was withdrawn. The last column names the test or the
-run that shows the fix.
+survivor memory and the crossings. Later plans were reviewed the same way,
+the speed grade's with the figures of its request as well. Every case below
+held for the plan as it then stood, and the plan was changed, except in the
+review of the phase-flag plan, after which that plan was withdrawn, and
+where a fix column says that a case held only in part or not at all. The
+last column names the test or the run that shows the fix.
 
 First review
 ------------
@@ -443,3 +445,190 @@ bit), kept here because no test can show it.
        into the capture edge and checks that the result neither counts nor
        sets the bit; all twelve runs of the second change also pass on a
        scratch copy with the gate removed.
+
+Review of the speed grade plan
+------------------------------
+
+The plan of the 90 MHz speed grade (``burwell_vd_90``) was reviewed before
+any of its RTL by a reviewer who had only the requirements, the figures of
+the request and the plan. The reviewer worked the ACS loop stage by stage,
+the cells against the outline, a column's wires against its tracks, the
+latency, the port paths and the crossings. The plan was changed for every
+case that held, and where a case held only in part or not at all the fix
+column gives what the plan now states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 37
+     - The loop slack of +1.58 ns rests on a pair compare that ends 0.15 ns
+       after the add. From the Liberty the carry-save compare takes about
+       3.7 ns, leaving +0.16 ns at 0.3 ns of skew and -0.27 ns at 0.73 ns.
+       The plan's 2.22 ns of repeaters and its 0.75 ns a bit of ripple do not
+       fit its own loop table.
+     - serious
+     - Loop estimated again from the worst released path read cell by cell, and
+       the new compare timed on the slow Liberty (3.405 against 4.709 ns):
+       +0.12 ns at a derated skew of 0.45 ns, -0.18 ns at 0.75 ns, +0.45 ns
+       with the decision registers in their columns. Fallbacks in a fixed
+       order. The 2.22 ns count every buffer, inverter and net (1.29 ns of
+       repeaters), and 0.75 ns is one carry arc.
+     - First synthesis of the ACS unit alone, ideal clocks, 144 fF input wire
+       model and the skew added; first placed timing of the array.
+   * - 38
+     - The count of loop wires leaves out the column's inputs: with them a
+       column needs 248 of 238 tracks, and the speed grade 272 of 251. The 48
+       difference bits cross the crowded middle columns, and the plan has no
+       measure against the overflow.
+     - serious
+     - Held in part. The 104 bits are the column's inputs, and a unit's outputs
+       leave its column sideways. The released layout carries at most 252
+       vertical wires across a column (75% of the adjusted tracks), and its
+       overflow lies on horizontal edges. Estimate 313 wires, 87%. The
+       differences cross at mid-height, where met3 is 31 to 50% full against
+       80% in the south, in 137.3 um columns.
+     - First global route edge by edge against ``route-8``, then the DRC count
+       after detailed routing.
+   * - 39
+     - Balancing to 0.3 ns takes back only the skew above 0.3 ns. The branch
+       metric's stage 2 to 3 group stays at -0.29 ns, and the monitor and
+       symbol metric clock groups close only for skews that the plan does
+       not give.
+     - serious
+     - Each group's residual after balancing is given from measured clock
+       arrivals. Where it stays negative a logic change follows: prefix
+       compares in the minimum over a (+2.2 ns), one tree level per monitor
+       stage (+2.4 ns), the sum of the per-symbol minima as a prefix adder.
+     - First clock tree: every endpoint of the three clock groups with its
+       slack.
+   * - 40
+     - The new branch-metric stage moves the forcing one cycle later, so the
+       switching step becomes L - 7T and the locked bench, which checks it
+       exactly, fails. The plan names no flag flops, and a step at exactly
+       E - 4.4 ns takes the new value.
+     - serious
+     - The forcing decision is registered into ``stage_force[5]`` on edge t + 7,
+       so ``ERASE_EN`` is taken after edge t + 6 as released and the
+       switching step stays L - 6T. Flag flops listed (10, with reset). The
+       boundary is E - 4.45 ns or earlier (E + 40 - 4T) for the old value and
+       E + 17.8 ns for the new.
+     - Bench runs ``switch_write`` and ``switch_resets`` at 11.111 ns; the speed
+       grade's bench: erased slots zero at ``bm_metric`` and
+       ``bm_difference``, writes at 16 phases of the core clock.
+   * - 41
+     - Modules that are not rewritten come from the frozen base, so the ring
+       node loses ``ERASE_EN`` and the sticky bit, and the symbol metric unit
+       its erase flags.
+     - serious
+     - The speed grade is a patch on ``eco3``'s patched copy, which the build
+       makes from the base and the three patches, and it touches no bench
+       file. The source step compares every file that the patch leaves with
+       ``eco3``'s copy by checksum.
+     - The source step's checksum comparison; bench runs ``sticky`` and the
+       switch runs at 11.111 ns; sign-off's equivalence.
+   * - 42
+     - The traceback reads one cycle later with 256 entries, so a read and a
+       write may meet on one address, which the 1rw1r macro leaves
+       undefined. The plan gives no distance.
+     - minor
+     - Did not hold. A read and the write of its address are at least 65
+       cycles apart in the released schedule, and 63 in the speed grade's,
+       whose read address follows the slot count two cycles late. The plan
+       states both and adds an assertion.
+     - Assertion ``a_read_clear`` in every bench run, the workload and ``gaps``
+       included.
+   * - 43
+     - Moving the clip leaves stage 3 to 4 at +0.07 ns, and about -0.05 ns
+       once the band grows. The stage that then holds the clip, the
+       difference and the forcing has no estimate, and its 80 flops are not
+       in the size table.
+     - moderate
+     - Balancing adds 0.31 ns to the stage 3 to 4 group (+0.28 ns after the
+       band's 0.10 ns). The last stage is estimated at 5.2 of 11.111 ns, and
+       the 80 flops are in the size table.
+     - First placed timing of both groups.
+   * - 44
+     - The read margin of +2.95 ns rests on the typical 25 C view. The
+       PDK's 100 C view gives read data 5.92 to 7.83 ns after the falling
+       edge, beyond the half period.
+     - moderate
+     - Did not hold for the speed grade. That view belongs to another macro and
+       gives 13 times its own 25 C figure; as a bound it would fail the
+       released 12.5 ns too. The specification's typical views stay, and the
+       plan says so and keeps the figure marked as an estimate.
+     - Sign-off's read-path timing on the typical views, and our capture-margin
+       check on the first routed layout.
+   * - 45
+     - 990.0 Mbit/s is exactly the limit, and a half period of 5.5555 ns
+       rounded to 5.556 ns gives 989.92 Mbit/s.
+     - minor
+     - Held in part. The bench takes the figure from a cycle count and
+       ``+period_ns``, 990.0099 printed as 990.0, and the rounding (an
+       11.112 ns clock in a short simulation) does not enter it. There is no
+       margin: one bubble in the span would fail, and the plan says so.
+     - Workload run at ``+period_ns=11.111``, ``FIGURE throughput_mbps``.
+   * - 46
+     - Insertion of 3.30 ns is not supported: a sixth level adds 0.3 to
+       0.45 ns, balance cells move the mean that the ports refer to, and 5%
+       OCV adds about 0.18 ns to a nominal 0.3 ns.
+     - moderate
+     - Five levels kept by width: a third root (the roots carry 145.5 of
+       150 fF), arms within 300 fF, latest pin 3.30 to 3.35 ns. The balance
+       target is 0.45 ns with the derate, about 0.2 ns nominal. The mean
+       moves to about 3.1 ns, and the ports use the speed grade's own.
+     - Own clock check on the first routed database: latest pin, mean, derated
+       skew.
+   * - 47
+     - The four released DEFs are claimed unchanged byte for byte, while the
+       shared flow learns a new settings file and a balance step, and
+       nothing checks it.
+     - moderate
+     - ``make signoff`` checks the four final DEFs against their SHA-256 values
+       in ``runs/release-3.sha256`` before any sign-off run, and stops on a
+       mismatch or a missing file.
+     - ``make signoff``; the check failed on a scratch copy with a changed and
+       with a missing DEF.
+   * - 48
+     - IR drop is not addressed, though the clock, the flops and the outline
+       all change.
+     - minor
+     - Scaled from 0.39% (7.03 mV) of the release run: about 0.59% against 3%.
+       Own supply feed points for the new outline.
+     - Sign-off's static IR run with the activity of the 11.111 ns workload.
+   * - 49
+     - 8 um2 a cell is too low (one compare is about 258 um2), the size
+       table leaves out several parts, and the die grows by 65,618 um2 more
+       than the free area without a reason.
+     - moderate
+     - Areas from the Liberty and every added part in the table: +147,400 um2,
+       about 62,900 cells, outline 2,773.34 by 1,738.08 um, columns
+       137.3 um. The difference lies in halos of neighbouring macros that no
+       longer overlap as the gaps widen (about 71,000 um2).
+     - First synthesis area, placed utilization against the area left by
+       macros and halos.
+   * - 50
+     - The limits appear to sit in the sign-off configuration, the base's
+       shift budgets are given as 40% and 45% while the request says 45% and
+       50% as now, and no shift-mode port row is given.
+     - minor
+     - Did not hold as a fault. The limits stand in the locked limits file that
+       the configuration includes, and both files give the shift budgets as
+       the functional budgets' share of the period (40% and 45% at 12.5 ns,
+       45% and 50% at 11.111 ns). Shift-mode port rows added (+20.15 and
+       +20.50 ns).
+     - Sign-off's lock check; shift-mode port timing of the first sign-off
+       run.
+   * - 51
+     - The plan gives D a range of -15 to 15, while a 5-bit branch metric
+       and a 6-bit port allow more, and the bench sweeps only the stated
+       ranges.
+     - minor
+     - Held in part. The clip keeps D within -15 to 15. The bench now sweeps
+       all 64 values of D with the metrics across the modulo-128 wrap.
+     - The compare case of the speed grade's bench.
