@@ -84,23 +84,328 @@ spares left, the two clock leaves that the flops joined and the two that they
 left, and the reset and scan-enable nets that they joined. Each lost its
 wires and was routed again, so the long nets among them (``ring_in_data[4]``
 from the north pins, the resets and scan enables) took new routes too. The
-detailed route converged in four passes with no violation. The enable runs
-from the ring node south to the monitor group and west to the branch metric
-unit, north of the ACS array's crowded band, and no changed net crosses the
-five overflowing edges of ``route-8``. The picture shows the changed nets
-alone over the layout (``scripts/change_picture.tcl`` on
-``build/eco3/final.def`` with the stage's ``touched_nets.txt``):
+detailed route converged in four passes with no violation. On the way it
+also moved 4.3 um of one net in the ring node that the change does not touch
+(``_06774_``, the D input of ``threshold[13]``), which with the 28 makes the
+29 rerouted nets that the frozen check counts. The enable runs from the ring
+node south to the monitor group and west to the branch metric unit, north of
+the ACS array's crowded band, and no changed net crosses the five
+overflowing edges of ``route-8``. The picture shows the changed nets alone
+over the layout (``scripts/change_picture.tcl`` on ``build/eco3/final.def``
+with the stage's ``touched_nets.txt``):
 
 .. image:: images/eco3_change.png
 
-Sign-off's frozen check against ``eco2``'s final DEF, with ``base_layers``,
-``placement``, ``logic`` and ``clock_tree`` kept:
+Wiring that the stage moved
+---------------------------
+
+A net that gains one pin loses all of its wires in the stage, so the long
+nets were laid again from end to end for a few micrometres of new branch.
+``scripts/net_wiring.py`` measures this from ``build/eco2/final.def`` and
+``build/eco3/final.def`` for the nets of the stage's ``touched_nets.txt`` and
+``_06774_``, with the kit's technology and cell LEFs for the pin shapes. For
+each net it trims the new route back from the pins that the change added to
+the wiring that joins the old pins, and calls what it trims the new branch.
+The rest of the new route is laid over the old route of the same pins, track
+by track. Wire on the same track in both is kept, and the remainder was
+taken off and laid anew. The least branch is the rectilinear distance from
+the new pin to the old route on any layer, which is what an incremental
+route would have had to add at the least. Lengths are centre lines in um.
+
+.. list-table:: Wire by layer, before (``eco2-2``) and after (``eco3-1``)
+   :header-rows: 1
+
+   * - Net
+     - met1
+     - met2
+     - met3
+     - met4
+     - Vias
+   * - ``net933``, ring reset of ``erase_enable``
+     - 220.8 / 287.4
+     - 329.9 / 307.8
+     - 185.1 / 124.7
+     - 8.2 / 0
+     - 125 / 115
+   * - ``net1806``, core reset of ``cfg_erase_enable``
+     - 146.2 / 161.4
+     - 77.2 / 93.6
+     - 58.9 / 37.3
+     - 6.1 / 0
+     - 34 / 39
+   * - ``net1968``, scan enable of ``erase_enable``
+     - 201.1 / 195.1
+     - 267.3 / 249.8
+     - 115.0 / 129.0
+     - 13.6 / 26.5
+     - 147 / 146
+   * - ``net1976``, scan enable of ``cfg_erase_enable``
+     - 37.9 / 63.9
+     - 48.5 / 82.6
+     - 67.6 / 34.5
+     - 0 / 0
+     - 45 / 47
+   * - ``net12367``, ``ring_in_data[4]`` after its input buffer
+     - 296.3 / 426.6
+     - 549.1 / 559.6
+     - 208.8 / 179.6
+     - 0 / 0
+     - 29 / 29
+   * - The 29 rerouted nets
+     - 1,647.7 / 2,470.5
+     - 1,595.3 / 2,058.4
+     - 795.8 / 1,486.3
+     - 85.7 / 264.5
+     - 609 / 717
+
+.. list-table:: Split of the new routing, wire in um (vias)
+   :header-rows: 1
+
+   * - Net
+     - Before
+     - After
+     - New branch
+     - Kept
+     - Taken off
+     - Laid anew
+     - Least branch
+   * - ``net933``
+     - 744.0 (125)
+     - 719.9 (115)
+     - 1.7 (2)
+     - 342.3 (53)
+     - 401.7 (72)
+     - 375.9 (60)
+     - 1.8
+   * - ``net1806``
+     - 288.4 (34)
+     - 292.3 (39)
+     - 0.5 (1)
+     - 92.1 (12)
+     - 196.2 (22)
+     - 199.6 (26)
+     - 2.1
+   * - ``net1968``
+     - 597.0 (147)
+     - 600.5 (146)
+     - 5.3 (2)
+     - 420.1 (112)
+     - 176.9 (35)
+     - 175.1 (32)
+     - 3.3
+   * - ``net1976``
+     - 154.0 (45)
+     - 181.0 (47)
+     - 8.6 (2)
+     - 25.2 (17)
+     - 128.7 (28)
+     - 147.1 (28)
+     - 9.3
+   * - ``net12367``
+     - 1,054.1 (29)
+     - 1,165.8 (29)
+     - 115.3 (3)
+     - 981.7 (17)
+     - 72.4 (12)
+     - 68.8 (9)
+     - 114.8
+   * - The five long nets
+     - 2,837.5 (380)
+     - 2,959.5 (376)
+     - 131.4 (10)
+     - 1,861.4 (211)
+     - 975.9 (169)
+     - 966.5 (155)
+     - 131.3
+   * - The eight new nets
+     - none
+     - 1,957.2 (121)
+     - 1,957.2 (121)
+     - none
+     - none
+     - none
+     - none
+   * - The other 16 nets, ``_06774_`` among them
+     - 1,286.8 (229)
+     - 1,363.0 (220)
+     - 361.5 (35)
+     - 472.1 (111)
+     - 507.1 (63)
+     - 529.5 (74)
+     - n/a
+   * - The 29 rerouted nets
+     - 4,124.3 (609)
+     - 6,279.7 (717)
+     - 2,450.1 (166)
+     - 2,333.5 (322)
+     - 1,483.0 (232)
+     - 1,496.0 (229)
+     - n/a
+
+The other 16 nets also lost 307.6 um (55 vias) of branches to the pins that
+left them. On the five long nets the change needed 131 um of branch, and
+115 um of it is the one new pin of ``ring_in_data[4]`` at the write mux. For
+that the stage took 976 um and 169 vias off those nets and laid 967 um and
+155 vias anew. The ring reset kept less than half of its route for a new pin
+1.8 um away from it. Two clock nets moved too. The gated leaf of
+``cfg_threshold[8]`` (``_01488__copy_1``) laid 60 um anew for a 7 um branch,
+and ``ring_clk_leaf_8`` 73 um for 5 um. Over all 29 nets 1,496 um was laid
+anew beside 2,450 um of wiring that the change needs. No other net of the
+design changed. The moved wire adds no mask to the change, because the new
+nets already use met1 to met4 and every via layer between them, and the
+timing and sign-off runs of this record judged the layout with it.
+
+Keeping the wires of a net
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router can keep a net's wires and add only the new branch. We ran a
+scratch copy of ``flow/eco3.tcl`` outside the project on the same start
+database (``eco2-2``), the same netlist and 4 threads, which left the wires
+of the five long nets in place and took off those of the other 23 changed
+nets as before, between ``global_route -start_incremental``,
+``global_route -end_incremental`` and ``detailed_route``. Run with no net
+kept, the same copy writes a DEF equal byte for byte to
+``build/eco3/final.def`` (sha256 5683d92...), so the two runs differ only in
+the kept wires.
+
+.. list-table:: Five long nets with their wires kept (scratch run), wire in um (vias)
+   :header-rows: 1
+
+   * - Net
+     - After
+     - New branch
+     - Kept
+     - Taken off
+     - Laid anew
+   * - ``net933``
+     - 746.1 (126)
+     - 2.0 (1)
+     - 744.0 (125)
+     - 0
+     - 0
+   * - ``net1806``
+     - 290.7 (35)
+     - 2.3 (1)
+     - 288.4 (34)
+     - 0
+     - 0
+   * - ``net1968``
+     - 590.4 (150)
+     - 3.9 (3)
+     - 494.2 (126)
+     - 102.8 (21)
+     - 92.3 (21)
+   * - ``net1976``
+     - 165.6 (47)
+     - 11.6 (2)
+     - 154.0 (45)
+     - 0
+     - 0
+   * - ``net12367``
+     - 1,169.8 (32)
+     - 115.7 (3)
+     - 1,054.1 (29)
+     - 0
+     - 0
+
+Four nets kept every wire and gained only the branch to their new pin. The
+scan enable of ``erase_enable`` (``net1968``) kept 494 of its 597 um. The
+router moved the other 103 um, as it may move any wire that it loads to make
+way for the wires that it routes. The detailed route left 3 violations on
+met1 after its first pass (1 spacing, 2 shorts) and none after the second,
+against 4 in the first pass and four passes in the stage. The antenna check
+found nothing, and the router's own wiring check found no open or dead end.
+The DEF matches that of ``eco3-1`` line for line up to its nets, cells and
+fill included, and ``_06774_`` took the same route. Over the 29 nets the
+wire is 6,279.3 um against 6,279.7 um, with 728 vias against 717, since the
+new nets and the taps routed a little differently. Sign-off's routing,
+antenna and frozen checks pass on the scratch layout, the frozen check with
+the narrowed table (``--only routing,antenna,frozen``, with ``-D flow`` and
+``-D layout`` on the scratch DEF):
 
 .. code-block:: text
 
-   PASS  frozen       8 of 8 items passed
-   base_layers 0 changes, placement 0 changes, logic 0 changes, clock_tree 0 changes
-   cells_added 2, cells_removed 2, cells_resized 0, cells_moved 0, nets_rerouted 29
+   PASS  routing      6 of 6 items passed, 221 s
+           pass opens: 0 of 60199 signal nets open
+           pass rules: 0 violations
+           pass shorts: 0 shorts
+   PASS  antenna      1 of 1 items passed, 103 s
+   PASS  frozen       8 of 8 items passed, 130 s
+
+Timing, DRC and LVS were not run on it. The released ``eco3`` layout and
+``flow/eco3.tcl`` stay as they are. To keep the wires in the stage, a net
+that only gains pins would keep its wire and a net that loses a pin would
+still lose it, since its old wire reaches a pin that is now on another net.
+
+Frozen table
+------------
+
+The table of ``signoff/burwell_vd.eco3.toml`` excepts only the cells that the
+frozen check sees change. To find them we ran the check with no exception,
+which fails ``placement`` (2 changes), ``logic`` (69) and ``clock_tree`` (4),
+and then with the spares, the new registers and the stage 5 metrics excepted,
+which leaves ``logic`` with ``window[0]``, ``cfg_threshold[8]`` and
+``ring_out_data[4]``. The gates whose pins change (the six spare gates, the
+four inverters behind ``stage_erase[4]`` and ``_33738_``, the gate of
+``ring_out_data[4]``) are no registers. The check counts no change on them,
+and an entry that matches no change fails, so they have none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Counted by
+     - Reason
+   * - ``spare_ring_node_3``, ``spare_ring_node_4``
+     - ``placement``, ``clock_tree`` (removed)
+     - The spare flops take the names of the two new registers.
+   * - ``u_ring_node.erase_enable*``, ``u_ring_node.cfg_erase_enable*``
+     - ``clock_tree`` (added), ``logic``
+     - The new registers, named with the suffix from synthesis.
+   * - ``u_ring_node.window[0]``, ``u_ring_node.cfg_threshold[8]``
+     - ``logic`` (an input differs)
+     - Each takes its scan input from the new register put ahead of it in
+       its chain.
+   * - ``u_ring_node.ring_out_data[4]``
+     - ``logic`` (an input differs)
+     - Its gate reads the read mux in place of the old bit 4.
+   * - ``u_branch_metric.stage5_metric*``
+     - ``logic`` (logic differs from ``cfg_erase_enable``)
+     - All 64 registers (16 metrics of 4 bits) take their data through the
+       forcing gate.
+
+The table before named whole groups (``spare_ring_node_*``,
+``u_ring_node.window*``, ``u_ring_node.cfg_threshold*``,
+``u_ring_node.ring_out_data*``), 74 cells of the start layout, of which 5
+change. Sign-off's frozen check alone on this layout against ``eco2``'s
+final DEF, with ``base_layers``, ``placement``, ``logic``, ``clock_tree``,
+``pins``, ``pin_order`` and ``outline`` kept (``signoff run
+signoff/burwell_vd.toml -D rev=eco3 -D flow=build/eco3 -D
+constraints=build/eco3/src/constraints --only frozen``):
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 115 s
+           pass logic: 0 changes
+           pass listed: 0 frozen.except names that match no change
+           note: placement: frozen.except allows 2 changes
+           note: logic: frozen.except allows 69 changes
+           note: clock_tree: frozen.except allows 4 changes
+   figures: cells_added=2 cells_removed=2 cells_resized=0 cells_moved=0 nets_rerouted=29
+
+Every entry matches a change, or the ``listed`` item would fail. The same
+run on a scratch copy of the table without ``u_ring_node.window[0]`` fails on
+that register, so a list cut below what changes does not pass:
+
+.. code-block:: text
+
+   FAIL  frozen       7 of 8 items passed, 102 s
+           fail logic: 1 changes: u_ring_node.window[0] (its cell or an input differs)
+           note: logic: frozen.except allows 68 changes
+
+The whole sign-off below ran with the table of group names. With the
+narrowed table only the frozen check has run, on this layout and on the
+scratch layout above.
 
 The frozen check matches cells by name, so it counts the two renamed spare
 flops as removed and added; by master and place (``flow/eco_count.tcl``,
@@ -162,7 +467,8 @@ What failed on the way
   registers lacked the new one. The patch adds it there; no layout change.
 - The frozen table's first exception list named the monitor and branch-metric
   spares, which the logic check does not count as changes, and a name that
-  matches nothing fails; the list was cut to what changes.
+  matches nothing fails. The list was cut to the groups that change, and
+  later to the cells that change (see the frozen table above).
 - Until the bench of the patch set the bit, sign-off's gate-level runs of
   ``registers`` and ``erasures`` failed as the RTL does, on a ``WINDOW`` read
   of 0x1a and on unforced erased steps.

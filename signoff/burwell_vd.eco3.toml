@@ -9,10 +9,10 @@ gds = "$flow/final.gds"
 [frozen]
 start = "build/eco2/final.def"
 keep = ["base_layers", "placement", "logic", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_ring_node_*", "u_ring_node.erase_enable*",
-    "u_ring_node.cfg_erase_enable*", "u_ring_node.ring_out_data*", "u_ring_node.window*",
-    "u_ring_node.cfg_threshold*", "u_branch_metric.stage5_metric*"]
-reason = "a metal-only change: the two new registers are spare flops of the ring-node group, renamed to their registers and moved onto the leaves of the registers that they join, and the gates are spares of the ring-node, monitor and branch-metric groups; window[0] and cfg_threshold[8] take their scan input from the new flops, ring_out_data[4] reads the new bit through a spare mux, and the stage 5 metric registers take their data through the forcing gate; no cell is added, removed, moved or resized"
+except = ["spare_ring_node_3", "spare_ring_node_4", "u_ring_node.erase_enable*", "u_ring_node.cfg_erase_enable*",
+    "u_ring_node.window[0]", "u_ring_node.cfg_threshold[8]", "u_ring_node.ring_out_data[4]",
+    "u_branch_metric.stage5_metric*"]
+reason = "A metal-only change: no cell is added, removed, moved or resized. The spare flops spare_ring_node_4 and spare_ring_node_3 are renamed to u_ring_node.erase_enable and u_ring_node.cfg_erase_enable and moved onto the leaves of window[0] and cfg_threshold[8], and since the check matches cells by name it counts the spares as removed and the registers as added. window[0] and cfg_threshold[8] take their scan input from the new registers, which join the chains ahead of them. ring_out_data[4] reads the new bit through the read mux on one input of its gate. All 64 stage 5 metric registers take their data through the forcing gate, which the new enable opens."
 
 [[crossing]]
 scheme = "qualified"
