@@ -755,7 +755,12 @@ decodes as follows:
 A ring frame is three ring bytes long, so two writes of ``WINDOW`` end at
 least 120 ns apart, and the first is loaded before the second. These bounds
 come from counting clock edges through the toggle's synchronizer and the
-erase pipeline. No bench run of the switch was made in ``eco3-1``.
+erase pipeline, and they hold for the 12.5 ns core period. At a core period
+P the old setting holds up to E + 40 ns - 4P and the new one from
+E + 40 ns - 2P (interface description, "Erasure switch"). The bench's
+``switch_write`` run checks the switching step of a simulation without
+delays at eight ring phases, at core periods of 12.5, 11.111 and 10 ns
+(``bench-period-1``).
 
 Each reset acts on the bit as on the rest of the configuration:
 
