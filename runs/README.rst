@@ -272,3 +272,11 @@ typical-only SRAM views, so it is an estimate.
      - n/a
      - n/a
      - cfg_load and clear-wins mutants killed at all three periods
+   * - `release-4 <release-4.rst>`_
+     - make signoff from a clean checkout of 36256c7 (release 1.2.1), run once: base, eco1, eco2 and eco3 SIGNOFF PASS with the changed bench and eco3's narrowed frozen table; own checks pass on all four
+     - +0.160 / +0.111 / +0.111 / +0.109 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - n/a
+     - 0 (KLayout deck), LVS clean
+     - layouts identical to release-3

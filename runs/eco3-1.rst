@@ -403,9 +403,9 @@ that register, so a list cut below what changes does not pass:
            fail logic: 1 changes: u_ring_node.window[0] (its cell or an input differs)
            note: logic: frozen.except allows 68 changes
 
-The whole sign-off below ran with the table of group names. With the
-narrowed table only the frozen check has run, on this layout and on the
-scratch layout above.
+The whole sign-off below ran with the table of group names. The release
+run ``release-4`` ran the whole sign-off of this layout again with the
+narrowed table (SIGNOFF PASS, frozen 8 of 8).
 
 The frozen check matches cells by name, so it counts the two renamed spare
 flops as removed and added; by master and place (``flow/eco_count.tcl``,

@@ -15,13 +15,15 @@ macros in rows along the north and south edges, the front end and the ACS
 array in the band between them, and SV4 and SV5 at its east end (picture of
 `build/flow/final.def` from `scripts/layout_picture.tcl`, run `route-8`).
 
-## Release 1.2
+## Release 1.2.1
 
-Release 1.2 holds four revisions of the block, each laid out and run
+Release 1.2.1 holds four revisions of the block, each laid out and run
 through the whole sign-off on its own. Every functional change lives in the
-revision named beside it and in each revision after it:
+revision named beside it and in each revision after it. The layouts are
+those of release 1.2, byte for byte; the bench, the erasure switch's frozen
+table and the documents changed:
 
-| Revision | Contents | Layout | Sign-off (`release-3`) |
+| Revision | Contents | Layout | Sign-off (`release-4`) |
 | --- | --- | --- | --- |
 | base | the frozen design (RTL freeze, specification) | `route-8`, `make final` | **SIGNOFF PASS**, 30 checks |
 | eco1 | base plus erasures (`eco/eco1.patch`) | `eco1-2`, `make eco1` on the routed base | **SIGNOFF PASS**, 31 checks with the frozen table |
@@ -45,24 +47,33 @@ from the ring node under the north macro row down to the monitor and west
 to the branch metric unit (picture of `build/eco3/final.def` from
 `scripts/change_picture.tcl`, run `eco3-1`).
 
-Since release 1.1 (commit 6538a22, which still builds it):
+Since release 1.2 (commit bb3ca4c, which still builds it):
 
-- The erasure switch (`eco3-1`): patch, metal-only stage, views, own checks
-  and sign-off, with the bench runs `switch_write` and `switch_resets`, and
-  mutant draws with seeds 1 to 12, which drew the changed logic five times
-  and caught it each time.
-- The checks that the mutant draws of `mutants-1` added for shared logic run
-  in the base bench. Of the four survivors left open, one is killed by a new
-  sweep of configuration loads and three are equivalent (the ACS pair
-  difference never exceeds 45, a model check). Five survivors of the third
-  change's draws in the branch metric unit: one killed by the new case
-  `pair_ties`, four equivalent (`mutants-2`).
-- Our own clock checks read the final stage's OpenRCX SPEF, the same files
-  that sign-off extracts, and fail on a missing one; insertion reads 43 to
-  51 ps more than before (`clock-1`). The integration notes give clock
-  arrivals and view arcs measured on `eco1-2`, `eco2-2` and `eco3-1`.
-- The GDS and the views are made again only when the content of their
-  inputs changes.
+- The bench runs at any core period from 10 to 12.5 ns. The configuration
+  load sweep of `registers` and the sticky bit's meeting sweep no longer wait
+  for the two clocks to repeat every 200 ns: they measure the clock edges,
+  aim each pass at a step or ring edge from the documented crossing, and
+  derive each outcome from the edges they saw. `make bench-periods` runs
+  every run of the four benches at 12.5, 11.111 and 10.0 ns on the RTL: 135
+  of 135 pass, and both sweeps kill their mutants at all three periods
+  (`bench-period-1`). Sign-off still runs the bench at 12.5 ns.
+- The plan of a 90 MHz speed grade, `burwell_vd_90`
+  (`doc/speed_grade_plan.rst`), reviewed before any of its RTL (design
+  review, findings 37 to 51). At 11.111 ns, 2,019 endpoints of `eco3` would
+  fail (release-3's sign-off timing, slow corner, `scripts/slack_groups.tcl`).
+  The plan precomputes branch-metric differences for the ACS pair compare
+  (loop estimate +0.12 ns at 0.45 ns of derated skew), adds a pipeline stage
+  to the branch metric unit and to the monitor's tree (latency 209 cycles of
+  290), and estimates about 62,900 cells. The throughput of one symbol a
+  cycle is 990.0 Mbit/s, with no margin on the limit. Its limits are in
+  `signoff/burwell_vd_90.limits.toml`, which nothing reads until the speed
+  grade exists.
+- The frozen table of `eco3` names the cells that change instead of whole
+  register groups, each with its reason, and the change record measures the
+  wiring that the metal-only stage moved on the nets that it routed again:
+  on the five long nets 131 um of new branch against 967 um laid anew. A
+  scratch run showed that the router can keep those nets' wires and add
+  only the branches (`eco3-1`).
 
 Our own checks (scan shift through every chain, the four-state run, clock
 insertion and capture registers on the final stage's parasitics, floorplan
@@ -86,17 +97,14 @@ because two items stay in `signoff/pending`:
   "Alignment monitor"). A phase flag needs a measure outside path-metric
   growth, which the requirements do not provide for.
 
-The figures below come from the release run `release-3`: `make signoff`
-from a clean checkout of commit 21d3700, run once without interruption, with
+The figures below come from the release run `release-4`: `make signoff`
+from a clean checkout of commit 36256c7, run once without interruption, with
 our own checks of each layout in the same run. Its four final DEFs are byte
-for byte those of the project's build (`route-8`, `eco1-2`, `eco2-2`,
-`eco3-1`). Later commits change the CI script's package step (numpy from the
-distribution where pip is refused), the README and the run records, and
-merge repeated code in the clock scripts, the change rules and the eco3
-stage (2e688d4), after which the eco3 stage gives the same DEF and its own
-checks pass again.
+for byte those of release 1.2 and of the project's build (`route-8`,
+`eco1-2`, `eco2-2`, `eco3-1`), and every figure equals that of `release-3`.
+Later commits change only the README and the run records.
 
-| Target (specification), all from `release-3` | Limit | base | eco1 | eco2 | eco3 |
+| Target (specification), all from `release-4` | Limit | base | eco1 | eco2 | eco3 |
 | --- | --- | --- | --- | --- | --- |
 | Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +0.160 ns | +0.111 ns | +0.111 ns | +0.109 ns |
 | Hold at every corner, both modes | slack >= 0 | +0.114 ns (ff) | +0.114 ns | +0.114 ns | +0.114 ns |
@@ -149,6 +157,7 @@ again.
 | `make eco1-src eco1-bench eco1-synth` (and `eco2-`, `eco3-`) | the patched copies of the sources, their model checks and bench runs, and their synthesis |
 | `make views` | hand-off views of all four revisions, each in its `views/` folder (`make eco1-views`, `eco2-views` or `eco3-views` makes the views of one change): GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make signoff` | all four revisions from a clean checkout, their views, the four sign-off runs side by side, and our own checks of each layout |
+| `make bench-periods` | every run of the four revisions' benches on the RTL at the core periods of `BENCH_PERIODS` (12.5, 11.111 and 10.0 ns), one line a run in `build/bench-periods/summary.txt` |
 | `make cases` | the testbench cases from the reference model |
 
 `.ci/run` installs what the checks need and runs `make ci`.
@@ -161,7 +170,7 @@ step that each runs. Only SIGNOFF PASS is signed off.
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | specification (`spec.rst`), interface and registers (`interface.rst`), integration notes (`integration.rst`), design review (`design_review.rst`), plan of the erasure switch (`erasure_switch_plan.rst`) |
+| `doc/` | specification (`spec.rst`), interface and registers (`interface.rst`), integration notes (`integration.rst`), design review (`design_review.rst`), plans of the erasure switch (`erasure_switch_plan.rst`) and of the 90 MHz speed grade (`speed_grade_plan.rst`) |
 | `rtl/` | SystemVerilog of the base, one module per file, top `burwell_vd` |
 | `eco/` | the three functional changes as patches to a copy of the sources, and the make include that applies them |
 | `tb/` | the self-checking testbench, the scan shift and four-state benches, SRAM models |
