@@ -97,6 +97,13 @@ because two items stay in `signoff/pending`:
   "Alignment monitor"). A phase flag needs a measure outside path-metric
   growth, which the requirements do not provide for.
 
+Also open: the 90 MHz speed grade exists only as its plan, whose loop,
+size, track and insertion figures are estimates that its first synthesis,
+placement, tree and routing are to check. The bench holds from 10 to
+12.5 ns. At 10 ns the watchdog of `config_race` reaches 58,500 of its
+60,000 cycles, and at 9 ns it trips. The two sweeps predict the crossings
+of a simulation without delays (`bench-period-1`).
+
 The figures below come from the release run `release-4`: `make signoff`
 from a clean checkout of commit 36256c7, run once without interruption, with
 our own checks of each layout in the same run. Its four final DEFs are byte
