@@ -8,7 +8,9 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 # Parasitics of the routed layouts come from OpenRCX, as in sign-off.
 EXTRACTOR ?= openroad -no_splash -no_init -exit
-export BUILD THREADS PDK_ROOT FLOW_HOME CONSTRAINTS EXTRACTOR
+# Layout settings of a derivative, read over flow/config.tcl where its build names them
+FLOW_SETTINGS ?=
+export BUILD THREADS PDK_ROOT FLOW_HOME CONSTRAINTS EXTRACTOR FLOW_SETTINGS
 
 include tools/tools.mk
 
@@ -24,7 +26,7 @@ endif
 .PHONY: all model cases lint bench synth floorplan place check equiv early \
         floorplan-check cts route eco final views signoff power-sources ci ci-signoff \
         own-checks scan-shift four-state clock-tree-check stage-floorplan-check \
-        tool-versions clean FORCE
+        tool-versions clean own-views released-defs FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/%.inputs
 .SECONDEXPANSION:
@@ -116,7 +118,7 @@ $(BUILD)/lef/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
 
 # Synthesis
 synth: $(BUILD)/synth.v
-$(BUILD)/synth.inputs: $(RTL) tools/synth.tcl flow/dont_use.tcl constraints/burwell_vd.func.sdc $(SRAM_LIBS) FORCE
+$(BUILD)/synth.inputs: $(RTL) tools/synth.tcl flow/dont_use.tcl $(CONSTRAINTS)/burwell_vd.func.sdc $(SRAM_LIBS) FORCE
 	$(call hash_inputs,$(RTL))
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	@test -n "$(RTL)" || { echo "synthesis: no RTL files"; exit 1; }
@@ -125,7 +127,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.inputs
 
 # Layout stages
 # Each stage reads the database of the one before and writes its own .odb and .def.
-LAYOUT_COMMON = flow/setup.tcl flow/config.tcl flow/dont_use.tcl $(CONSTRAINTS)/burwell_vd.func.sdc $(SRAM_LIBS) $(LAYOUT_INPUTS)
+LAYOUT_COMMON = flow/setup.tcl flow/config.tcl $(FLOW_SETTINGS) flow/dont_use.tcl $(CONSTRAINTS)/burwell_vd.func.sdc $(SRAM_LIBS) $(LAYOUT_INPUTS)
 floorplan_inputs = flow/floorplan.tcl $(wildcard flow/pdn.tcl flow/scan_insert.tcl) $(BUILD)/synth.v
 place_inputs = flow/place.tcl flow/congestion_map.tcl $(wildcard flow/scan_stitch.tcl) $(BUILD)/floorplan.odb
 cts_inputs = flow/cts.tcl flow/macro_leaves.tcl $(BUILD)/place.odb
@@ -174,11 +176,14 @@ $(BUILD)/equiv.done: $(BUILD)/equiv.inputs
 
 # Sign-off
 # The supply feed points of sign-off follow the grid of the floorplan.
+POWER_SOURCES ?= signoff/burwell_vd.power.toml
+EARLY_OUT ?= build/ci/early
+
 power-sources: $(BUILD)/floorplan.odb
-	$(PYTHON) flow/power_sources.py $(BUILD)/floorplan.def signoff/burwell_vd.power.toml
+	$(PYTHON) flow/power_sources.py $(BUILD)/floorplan.def $(POWER_SOURCES)
 
 early: $(BUILD)/place.odb
-	signoff run $(CONFIG) --early $(BUILD)/place.def --out build/ci/early
+	signoff run $(CONFIG) --early $(BUILD)/place.def --out $(EARLY_OUT)
 
 # GDS
 # The final DEF is streamed with the kit's cells and the SRAM macros under
@@ -212,6 +217,9 @@ else
 views: $(VIEW_FILES) eco1-views eco2-views eco3-views
 endif
 
+# A derivative's own make writes its views alone.
+own-views: $(VIEW_FILES)
+
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib_$(corner).inputs): $(VIEWS)/lib_%.inputs: $(BUILD)/final.odb flow/views.tcl flow/extract.tcl flow/extract_run.tcl $(CONSTRAINTS)/burwell_vd.func.sdc FORCE
 	$(call hash_inputs,views $* THREADS=$(THREADS))
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/lib_%.inputs
@@ -232,6 +240,7 @@ $(VIEWS)/$(TOP).gds: $(BUILD)/final.gds
 # ECO naming the change. flow/final.tcl then fills, checks and extracts it as
 # in the base, and the GDS rule streams it.
 include eco/eco.mk
+include burwell_vd_90/burwell_vd_90.mk
 
 ECO_START_eco1 = $(BUILD)/final.odb
 ECO_START_eco2 = build/eco1/final.odb
@@ -323,7 +332,16 @@ $(PERIOD_BENCH)/%.txt:
 # and the kernel ended one of them.
 SIGNOFF_JOBS ?= 6
 
+# The released layouts must come out byte for byte as released. The speed
+# grade shares the flow's scripts, so this shows that its settings reach no
+# released revision.
+RELEASED_DEFS = runs/release-3.sha256
+
+released-defs:
+	@sha256sum --strict -c $(RELEASED_DEFS) || { echo "released-defs: a released final DEF differs from its release or is missing"; exit 1; }
+
 signoff: views eco1-views eco2-views eco3-views eco1-src eco2-src eco3-src eco1-synth eco2-synth eco3-synth
+	@$(MAKE) --no-print-directory released-defs
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/base > build/signoff-base.log 2>&1 & base=$$!; \
 	signoff run $(CONFIG) -D rev=eco1 -D flow=build/eco1 -j $(SIGNOFF_JOBS) --out build/signoff/eco1 > build/signoff-eco1.log 2>&1 & eco1=$$!; \
@@ -339,13 +357,21 @@ signoff: views eco1-views eco2-views eco3-views eco1-src eco2-src eco3-src eco1-
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	$(MAKE) --no-print-directory eco3-checks || status=1; \
+	if $(MAKE) --no-print-directory $(SPEED_GRADE) $(SPEED_GRADE)-views > build/$(SPEED_GRADE)-layout.log 2>&1; then \
+		signoff run $(SG_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/$(SPEED_GRADE) > build/signoff-$(SPEED_GRADE).log 2>&1 || status=1; \
+		echo "== sign-off of $(SPEED_GRADE)"; grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF' build/signoff-$(SPEED_GRADE).log; \
+		grep -q '^SIGNOFF' build/signoff-$(SPEED_GRADE).log || { echo "sign-off of $(SPEED_GRADE) ended without a verdict"; status=1; }; \
+		$(MAKE) --no-print-directory $(SPEED_GRADE)-checks || status=1; \
+	else \
+		tail -n 20 build/$(SPEED_GRADE)-layout.log; echo "$(SPEED_GRADE): the layout did not build"; status=1; \
+	fi; \
 	exit $$status
 
 # Own checks of a layout
 # They judge the latest layout database as it stands (CHECK_STAGE names
 # another) and build none of it: their stamps hash the database, which is no
 # prerequisite, so that a check never starts a layout stage.
-CHECKS = build/checks
+CHECKS ?= build/checks
 CHECK_STAGE ?= $(firstword $(foreach stage,final route cts place,$(if $(wildcard $(BUILD)/$(stage).odb),$(stage))))
 STAGE_CHECKS = $(CHECKS)/$(CHECK_STAGE)
 LAYOUT_DATABASE = $(BUILD)/$(CHECK_STAGE).odb

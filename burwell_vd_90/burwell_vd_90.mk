@@ -1,0 +1,108 @@
+# The 90 MHz speed grade: sources, bench, synthesis and layout
+
+SPEED_GRADE = burwell_vd_90
+SG_BUILD = build/$(SPEED_GRADE)
+SG_SRC = $(SG_BUILD)/src
+SG_CONFIG = signoff/$(SPEED_GRADE).toml
+
+# Modules that the speed grade rewrites, as whole files of its own
+SG_MODULES = bvd_acs_unit bvd_acs_array bvd_branch_metric bvd_align_monitor bvd_traceback burwell_vd
+SG_OWN_FILES = $(addprefix $(SPEED_GRADE)/rtl/,$(addsuffix .sv,$(SG_MODULES))) \
+	$(addprefix $(SPEED_GRADE)/constraints/burwell_vd.,func.sdc shift.sdc) \
+	$(addprefix $(SPEED_GRADE)/,design.json shared.sha256 check_design.py)
+
+.PHONY: $(addprefix $(SPEED_GRADE)-,src shared diff bench synth floorplan place cts route final check equiv early floorplan-check \
+	power-sources views checks ci-signoff) $(SPEED_GRADE)
+.PRECIOUS: $(SG_BUILD)/src.inputs
+
+# Copy
+# The copy is eco3's patched copy with the speed grade's own files over it.
+# Every other file of the copy must be the one that shared.sha256 names, so
+# the modules, bench, cases and model that the speed grade takes from eco3
+# are eco3's own. Its bench runs must be eco3's, at its own clock.
+$(SPEED_GRADE)-src: $(SG_BUILD)/src.sha256
+
+$(SG_BUILD)/src.inputs: $(ECO_ROOT)/eco3/src.sha256 $(SG_OWN_FILES) eco/design_json.py FORCE
+	$(call hash_inputs,$(SPEED_GRADE))
+
+$(SG_BUILD)/src.sha256: $(SG_BUILD)/src.inputs
+	rm -rf $(SG_SRC)
+	mkdir -p $(SG_SRC)
+	tar -C $(ECO_ROOT)/eco3/src --exclude=__pycache__ -cf - . | tar -C $(SG_SRC) -xf -
+	cp $(addprefix $(SPEED_GRADE)/rtl/,$(addsuffix .sv,$(SG_MODULES))) $(SG_SRC)/rtl/
+	cp $(SPEED_GRADE)/constraints/burwell_vd.func.sdc $(SPEED_GRADE)/constraints/burwell_vd.shift.sdc $(SG_SRC)/constraints/
+	cp $(SPEED_GRADE)/design.json $(SG_SRC)/design.json
+	cd $(SG_SRC) && sha256sum --quiet -c $(abspath $(SPEED_GRADE)/shared.sha256) \
+		|| { echo "$(SPEED_GRADE): eco3's copy differs from the files that the speed grade shares"; exit 1; }
+	$(PYTHON) $(SPEED_GRADE)/check_design.py $(ECO_ROOT)/eco3/src/design.json $(SG_SRC)/design.json
+	$(PYTHON) eco/design_json.py $(SG_SRC) --out $(SG_BUILD)/design.json
+	cd $(SG_SRC) && find . -type f | sort | xargs sha256sum > ../src.sha256.new
+	sha256sum $$($(call eco_rtl,$(SG_SRC))) > $(SG_BUILD)/rtl.sha256
+	mv -f $(SG_BUILD)/src.sha256.new $@
+
+# The checksums of the shared files, written from eco3's copy
+$(SPEED_GRADE)-shared: $(ECO_ROOT)/eco3/src.sha256
+	cd $(ECO_ROOT)/eco3/src && { for file in $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); do \
+		case " $(addprefix rtl/,$(addsuffix .sv,$(SG_MODULES))) " in *" $$file "*) ;; *) echo $$file ;; esac; \
+	done; find tb tests model -type f ! -path '*/__pycache__/*' | sort; } | xargs sha256sum > $(abspath $(SPEED_GRADE)/shared.sha256)
+
+# Difference of each rewritten module against eco3's copy, for review
+$(SPEED_GRADE)-diff: $(ECO_ROOT)/eco3/src.sha256
+	@for module in $(SG_MODULES); do \
+		diff -u --label eco3/rtl/$$module.sv --label $(SPEED_GRADE)/rtl/$$module.sv \
+			$(ECO_ROOT)/eco3/src/rtl/$$module.sv $(SPEED_GRADE)/rtl/$$module.sv; \
+		test $$? -le 1 || exit 1; \
+	done; true
+
+# Bench: eco3's runs at the speed grade's clock
+$(SPEED_GRADE)-bench: $(SG_BUILD)/bench.done
+
+$(SG_BUILD)/bench.inputs: $(SG_BUILD)/src.sha256 FORCE
+	$(call hash_inputs,bench)
+
+$(SG_BUILD)/bench.done: $(SG_BUILD)/bench.inputs
+	@mkdir -p $(@D)/bench
+	cd $(SG_SRC) && $(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > ../bench/runs.txt
+	@test -s $(@D)/bench/runs.txt || { echo "$(SPEED_GRADE): design.json lists no runs"; exit 1; }
+	@cd $(SG_SRC) && \
+	period=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') && \
+	top=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])') && \
+	files=$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') && \
+	rtl=$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') && \
+	while read -r plusargs; do \
+		log=../bench/$$(echo $$plusargs | tr -d '+' | tr -c 'a-z0-9_\n' '_').log; \
+		echo "$(SPEED_GRADE) bench $$plusargs +period_ns=$$period"; \
+		$(SIMULATOR) --top $$top $$files tb/models/*.v $$rtl $(SIMULATOR_CELLS) \
+			$$plusargs +period_ns=$$period > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+		grep -v '$(SIMULATOR_NOTES)' $$log | tail -n 1 | grep -qx 'BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
+		! grep -q 'BENCH FAIL' $$log || { tail -n 20 $$log; exit 1; }; \
+		grep '^FIGURE' $$log || true; \
+	done < ../bench/runs.txt
+	@touch $@
+
+# Synthesis and layout
+# The speed grade runs the base's stage rules in its own folder, on its copy's
+# RTL and constraints, with its own layout settings over flow/config.tcl.
+SG_RTL = $(shell test -f $(SG_SRC)/design.json && $(call eco_rtl,$(SG_SRC)))
+SG_MAKE = $(MAKE) --no-print-directory BUILD=$(SG_BUILD) CONSTRAINTS=$(SG_SRC)/constraints \
+	FLOW_SETTINGS=$(SPEED_GRADE)/config.tcl CONFIG=$(SG_CONFIG) RTL="$(SG_RTL)" \
+	CHECKS=$(SG_BUILD)/checks EARLY_OUT=build/ci/early-$(SPEED_GRADE) POWER_SOURCES=signoff/$(SPEED_GRADE).power.toml
+
+$(SPEED_GRADE)-synth: $(SG_BUILD)/src.sha256
+	$(SG_MAKE) synth
+
+$(addprefix $(SPEED_GRADE)-,floorplan place cts route final check equiv early floorplan-check power-sources): $(SPEED_GRADE)-%: $(SG_BUILD)/src.sha256
+	$(SG_MAKE) $*
+
+$(SPEED_GRADE): $(SG_BUILD)/src.sha256
+	$(SG_MAKE) final
+
+$(SPEED_GRADE)-views: $(SG_BUILD)/src.sha256
+	$(SG_MAKE) own-views
+
+$(SPEED_GRADE)-checks: $(SG_BUILD)/src.sha256
+	$(SG_MAKE) own-checks
+
+# Sign-off's checks of the sources, as CI runs them
+$(SPEED_GRADE)-ci-signoff: $(SG_BUILD)/src.sha256
+	signoff run $(SG_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-$(SPEED_GRADE)
