@@ -376,10 +376,26 @@ skew) spends 5.00 ns from its broadcast to the pair select, so the new
 compare and the 0.25 ns of loads and column bring it to
 11.111 - 8.995 - 0.778 - 0.400 - 0.45 = +0.49 ns.
 
-The margins are thin, so the fallbacks are fixed now, in this order:
-``buf_8`` repeaters on the metric broadcasts (about 0.1 ns), then the
-all-pairs compare of the eight candidates (see "Cells and loop wires" for
-its cost). The first synthesis of the new unit alone, timed with ideal
+The margins are thin, so the fallbacks are fixed now. The worst loop path
+spends 1.33 ns in the clock-to-Q of a metric register that drives 145 fF,
+and 0.51 ns in the broadcast repeater behind it, and the monitor's taps hang
+on the same net. In order:
+
+1. ``buf_8`` repeaters on the metric broadcasts (about 0.1 ns), which change
+   no register and cost a few cells.
+2. Duplicated metric registers: one copy of each unit's metric drives the
+   broadcast to the destination column, the other the unit's own pointer
+   logic and the monitor's taps. That takes about 448 flops (64 units x 7
+   bits) and takes the monitor's load and part of the wire off the loop's
+   launch register, which is where the loop spends most of its clock-to-Q.
+   It comes before the all-pairs compare because it costs some 448 flops
+   against about 42,000 cells, and because it leaves the compare logic and
+   the decisions as they are. The copies must be kept apart by synthesis,
+   which otherwise merges equal registers.
+3. The all-pairs compare of the eight candidates (see "Cells and loop
+   wires" for its cost).
+
+The first synthesis of the new unit alone, timed with ideal
 clocks, the 144 fF input wire model of the released broadcast and the skew
 s = 0.45 ns added, must show +0.12 ns or more on the decision path (with the
 released long decision wire modelled) before any array work starts. The
@@ -1034,32 +1050,38 @@ Repository and build
 --------------------
 
 The released revisions keep their files. ``rtl/`` stays frozen, the three
-changes stay patches, and the layout scripts, constraints and benches of the
-four revisions do not change.
+changes stay patches, and the constraints and benches of the four revisions
+do not change. The layout scripts are shared, and the released layouts must
+come out byte for byte as released (see below).
 
-The speed grade is held as the changes are: a patch on ``eco3``'s patched
-copy. The build makes that copy in ``build/eco3/src`` from ``rtl/`` and the
-three patches, so every module that the speed grade does not rewrite comes
-with all three changes. Those include ``bvd_symbol_metric`` (erase flags of
-the first change) and ``bvd_ring_node`` (the sticky bit and ``ERASE_EN``).
+The speed grade is a product of its own, laid out from synthesis on, so its
+RTL is read, linted, reviewed and handed off as source files. The folder
+``burwell_vd_90/`` holds every file that it rewrites or adds as a whole file:
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``burwell_vd_90/burwell_vd_90.patch``
-     - on ``eco3``'s patched copy: the ACS unit and array, the branch metric
-       unit, the monitor, the traceback and the top, the functional and
-       shift SDC at 11.111 ns, and ``design.json`` (top ``burwell_vd``,
-       ``clk`` at 11.111 ns, the bench runs of ``eco3`` with
-       ``+period_ns=11.111``). It changes no bench file.
-   * - ``burwell_vd_90/tb/burwell_vd_90_tb.sv``
+   * - ``burwell_vd_90/rtl/``
+     - the ACS unit and array, the branch metric unit, the monitor, the
+       traceback and the top
+   * - ``burwell_vd_90/constraints/``
+     - the functional and shift SDC at 11.111 ns
+   * - ``burwell_vd_90/design.json``
+     - eco3's, with ``clk`` at 11.111 ns; its bench runs are eco3's
+   * - ``burwell_vd_90/shared.sha256``
+     - the SHA-256 of every file that the speed grade takes from eco3's copy
+       (the other nine modules, the bench, its cases and the model),
+       written by ``make burwell_vd_90-shared``
+   * - ``burwell_vd_90/tb/``
      - the speed grade's own bench, sign-off's ``[[extra_bench]]``
    * - ``burwell_vd_90/config.tcl``
-     - the settings that differ (routed area, third root, tree balance,
-       placement region of the difference registers); the flow reads it
-       after ``flow/config.tcl`` only when the build names it
+     - the layout settings that differ (routed area, column width, third
+       root, tree balance, placement region of the difference registers);
+       ``flow/config.tcl`` reads it at its end only when the build names it
+   * - ``burwell_vd_90/burwell_vd_90.mk``
+     - the speed grade's make targets
    * - ``signoff/burwell_vd_90.toml``
      - the sign-off configuration, which includes the locked
        ``signoff/burwell_vd_90.limits.toml``, its own supply feed points and
@@ -1067,26 +1089,27 @@ the first change) and ``bvd_ring_node`` (the sticky bit and ``ERASE_EN``).
    * - ``runs/release-3.sha256``
      - the SHA-256 of the four released final DEFs
 
-``make burwell_vd_90-src`` copies ``build/eco3/src`` to
-``build/burwell_vd_90/src`` and applies the patch, as the change targets do.
-It then compares every RTL file that the patch does not touch with ``eco3``'s
-copy by checksum and stops on a difference, so the shared modules are the
-same files and need no equivalence proof of their own. Sign-off's
-equivalence check compares the speed grade's netlists with its own RTL.
+``make burwell_vd_90-src`` copies eco3's patched copy (``build/eco3/src``)
+to ``build/burwell_vd_90/src`` and puts the speed grade's files over it. It
+stops unless every other file of the copy matches ``shared.sha256``, and
+unless ``design.json`` is eco3's with only the core clock changed
+(``burwell_vd_90/check_design.py``), so the speed grade's bench runs are
+eco3's with ``+period_ns=11.111`` and nothing else. The shared modules are
+then the released files and need no equivalence proof of their own.
+Sign-off's equivalence check compares the speed grade's netlists with its
+own RTL. ``make burwell_vd_90-diff`` prints the difference of each rewritten
+module against eco3's copy, for review. ``make burwell_vd_90-bench`` runs
+eco3's twelve runs on the speed grade's RTL at 11.111 ns, and
 ``make burwell_vd_90`` runs synthesis, floorplan, placement, tree, routing
-and GDS in ``build/burwell_vd_90/`` with the existing stage scripts, and
-``make burwell_vd_90-views`` builds its hand-off views.
+and GDS in ``build/burwell_vd_90/`` with the shared stage scripts.
 
-The shared flow learns to read ``burwell_vd_90/config.tcl`` and a balance
-step, both of which the released revisions' builds never name. So that this
-is shown and not only claimed, ``make signoff`` checks the four released
-final DEFs against ``runs/release-3.sha256`` with ``sha256sum -c`` once they
-are built, before any sign-off run, and stops on a mismatch or a missing
-file. The release record states that the four DEFs came out byte for byte
-those of the project's build but names no checksum, so the file records the
-values of that build, which the release run's own DEFs match. The same
-command, run on a scratch copy, failed on a DEF with one byte appended and on
-a missing DEF. The values are:
+The shared flow reads ``burwell_vd_90/config.tcl`` only when the speed
+grade's build names it. So that this is shown and not only claimed,
+``make signoff`` checks the four released final DEFs against
+``runs/release-3.sha256`` with ``sha256sum -c`` once they are built, before
+any sign-off run, and stops on a mismatch or a missing file
+(``make released-defs`` runs the check alone). The file records the values
+of the release build:
 
 .. code-block:: text
 
@@ -1095,11 +1118,12 @@ a missing DEF. The values are:
    cd401cdd624fdda527ed93012aa07ba7984301965c2952c0ce5aebdd00991329  build/eco2/final.def
    5683d92485c8f7f025109c155a90524acf7c0bf7c1914d5c53a067214af5691e  build/eco3/final.def
 
-``make signoff`` then runs ``signoff run signoff/burwell_vd_90.toml`` into
-``build/signoff/burwell_vd_90`` after the two pairs of released runs (memory
-allows two at a time), then our own checks of its layout. CI runs its lock,
-design and bench checks, its flow through global placement and its early
-sign-off beside the base's.
+``make signoff`` then builds the speed grade and runs
+``signoff run signoff/burwell_vd_90.toml`` into ``build/signoff/burwell_vd_90``
+after the two pairs of released runs (memory allows two at a time), then our
+own checks of its layout. CI runs its lock, design, bench, coverage and
+mutant checks, its flow through placement and its early sign-off beside the
+base's.
 
 
 Tests
