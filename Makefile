@@ -74,24 +74,50 @@ $(BUILD)/lint.done: $(BUILD)/lint.inputs
 	@touch $@
 
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 
-# Every run of design.json, at the core clock period as sign-off runs them
+# Bench runs of a tree
+# The runs start in the tree, which holds design.json, and each run adds one
+# line to summary.txt in the log folder. Arguments: the tree, the log folder,
+# the core periods in ns, the name on each line, and "all" to finish every run
+# before failing. Without periods the runs take the first clock of design.json,
+# and periods that are given go into the log names.
+define bench_runs
+@rm -rf $(2)
+@mkdir -p $(2)
+@logs=$(abspath $(2)); cd $(1) && \
+top=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])') && \
+files=$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') && \
+rtl=$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') && \
+clock=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') && \
+$(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $$logs/runs.txt && \
+test -s $$logs/runs.txt || { echo "$(4): design.json lists no runs"; exit 1; }; \
+status=0; \
+for period in $(or $(3),$$clock); do \
+	while read -r plusargs; do \
+		log=$$logs/$$(echo "$$plusargs$(if $(3), $$period)" | tr -d '+' | tr -c 'a-z0-9_.\n' '_').log; \
+		start=$$(date +%s.%N); verdict=FAIL; \
+		$(SIMULATOR) $(SIMULATOR_THREADS) --top $$top $$files tb/models/*.v $$rtl $(SIMULATOR_CELLS) \
+			$$plusargs +period_ns=$$period > $$log 2>&1 \
+			&& grep -v '$(SIMULATOR_NOTES)' $$log | tail -n 1 | grep -qx 'BENCH PASS' \
+			&& ! grep -q 'BENCH FAIL' $$log && verdict=PASS; \
+		seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+		printf '%-5s %-7s %-22s %s %6s s\n' $(4) $$period "$$plusargs" $$verdict $$seconds | tee -a $$logs/summary.txt; \
+		if [ $$verdict != PASS ]; then \
+			status=1; tail -n 10 $$log; \
+			$(if $(filter all,$(5)),,break 2;) \
+		fi; \
+	done < $$logs/runs.txt; \
+done; \
+test $$status -eq 0 || { echo "$(4): bench runs failed, logs in $$logs"; exit 1; }
+endef
+
+# Every run of design.json at its core clock period, as sign-off runs them
 bench: $(BUILD)/bench.done
 $(BUILD)/bench.inputs: $(RTL) $$(BENCH_FILES) $(MACRO_MODELS) $(CASE_FILES) design.json FORCE
 	$(call hash_inputs,bench)
+$(BUILD)/bench.done: THREADS = 1
 $(BUILD)/bench.done: $(BUILD)/bench.inputs
-	@mkdir -p $(BUILD)/bench
-	$(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $(BUILD)/bench/runs.txt
-	@test -s $(BUILD)/bench/runs.txt || { echo "bench: design.json lists no runs"; exit 1; }
-	@while read -r plusargs; do \
-		log=$(BUILD)/bench/$$(echo $$plusargs | tr -d '+' | tr -c 'a-z0-9_\n' '_').log; \
-		echo "bench $$plusargs"; \
-		$(SIMULATOR) --top $(BENCH_TOP) $(sort $(BENCH_FILES) $(MACRO_MODELS)) $(RTL) $(SIMULATOR_CELLS) \
-			$$plusargs +period_ns=12.5 > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
-		grep -v '$(SIMULATOR_NOTES)' $$log | tail -n 1 | grep -qx 'BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
-		! grep -q 'BENCH FAIL' $$log || { tail -n 20 $$log; exit 1; }; \
-	done < $(BUILD)/bench/runs.txt
+	$(call bench_runs,.,$(BUILD)/bench,,base)
 	@touch $@
 
 # Run-time SRAM views
@@ -301,30 +327,9 @@ $(PERIOD_BENCH)/base.txt: FORCE
 $(foreach revision,$(ECO_REVISIONS),$(PERIOD_BENCH)/$(revision).txt): $(PERIOD_BENCH)/%.txt: $(ECO_ROOT)/%/src.sha256 FORCE
 
 $(PERIOD_BENCH)/%.txt:
-	@rm -rf $(PERIOD_BENCH)/$* $@
-	@mkdir -p $(PERIOD_BENCH)/$*
-	@logs=$(abspath $(PERIOD_BENCH)/$*); cd $(period_tree_$*) && \
-	top=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])') && \
-	files=$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') && \
-	rtl=$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') && \
-	$(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > $$logs/runs.txt && \
-	test -s $$logs/runs.txt || { echo "$*: design.json lists no runs"; exit 1; }; \
-	status=0; \
-	for period in $(BENCH_PERIODS); do \
-		while read -r plusargs; do \
-			log=$$logs/$$(echo "$$plusargs $$period" | tr -d '+' | tr -c 'a-z0-9_.\n' '_').log; \
-			start=$$(date +%s.%N); verdict=FAIL; \
-			$(SIMULATOR) $(SIMULATOR_THREADS) --top $$top $$files tb/models/*.v $$rtl $(SIMULATOR_CELLS) \
-				$$plusargs +period_ns=$$period > $$log 2>&1 \
-				&& grep -v '$(SIMULATOR_NOTES)' $$log | tail -n 1 | grep -qx 'BENCH PASS' \
-				&& ! grep -q 'BENCH FAIL' $$log && verdict=PASS; \
-			seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
-			printf '%-5s %-7s %-22s %s %6s s\n' $* $$period "$$plusargs" $$verdict $$seconds | tee -a $$logs/summary.new; \
-			[ $$verdict = PASS ] || { status=1; grep '^ERROR' $$log | head -n 5; }; \
-		done < $$logs/runs.txt; \
-	done; \
-	test $$status -eq 0 || { echo "$*: bench runs failed, logs in $$logs"; exit 1; }
-	@mv -f $(PERIOD_BENCH)/$*/summary.new $@
+	@rm -f $@
+	$(call bench_runs,$(period_tree_$*),$(PERIOD_BENCH)/$*,$(BENCH_PERIODS),$*,all)
+	@cp $(PERIOD_BENCH)/$*/summary.txt $@
 
 # Sign-off of every revision
 # The runs go two at a time, each in a folder of its own, and then our own

@@ -77,22 +77,9 @@ $(foreach revision,$(ECO_REVISIONS),$(revision)-bench): eco%-bench: $(ECO_ROOT)/
 $(ECO_ROOT)/%/bench.inputs: $(ECO_ROOT)/%/src.sha256 FORCE
 	$(call hash_inputs,bench)
 
+$(ECO_ROOT)/%/bench.done: THREADS = 1
 $(ECO_ROOT)/%/bench.done: $(ECO_ROOT)/%/bench.inputs
-	@mkdir -p $(@D)/bench
-	cd $(@D)/src && $(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > ../bench/runs.txt
-	@test -s $(@D)/bench/runs.txt || { echo "$*: design.json lists no runs"; exit 1; }
-	@cd $(@D)/src && \
-	top=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])') && \
-	files=$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') && \
-	rtl=$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') && \
-	while read -r plusargs; do \
-		log=../bench/$$(echo $$plusargs | tr -d '+' | tr -c 'a-z0-9_\n' '_').log; \
-		echo "$* bench $$plusargs"; \
-		$(SIMULATOR) --top $$top $$files tb/models/*.v $$rtl $(SIMULATOR_CELLS) \
-			$$plusargs +period_ns=12.5 > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
-		grep -v '$(SIMULATOR_NOTES)' $$log | tail -n 1 | grep -qx 'BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
-		! grep -q 'BENCH FAIL' $$log || { tail -n 20 $$log; exit 1; }; \
-	done < ../bench/runs.txt
+	$(call bench_runs,$(@D)/src,$(@D)/bench,,$*)
 	@touch $@
 
 # Synthesis of the patched RTL, with the base's script and run-time SRAM

@@ -3,41 +3,22 @@
 
 import argparse
 import collections
-import re
 import sys
+
+from def_routes import ParseError, read_def, route_shapes
 
 PITCH = {"met1": 0.34, "met2": 0.46, "met3": 0.68, "met4": 0.92}
 HORIZONTAL = {"met1": True, "met2": False, "met3": True, "met4": False}
-POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
 
 def segments(path):
-    in_nets = False
-    layer = None
-    units = 1000.0
-    with open(path) as design:
-        for line in design:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = float(line.split()[3])
-            elif line.startswith("NETS "):
-                in_nets = True
-            elif line.startswith("END NETS"):
-                in_nets = False
-            if not in_nets:
-                continue
-            match = re.search(r"(?:ROUTED|NEW)\s+(met[1-4])\s+(.*)", line)
-            if not match:
-                continue
-            layer, rest = match.group(1), match.group(2)
-            points = POINT.findall(rest.split(" RECT ")[0])
-            previous = None
-            for x, y in points:
-                if previous is None:
-                    current = (float(x), float(y))
-                else:
-                    current = (previous[0] if x == "*" else float(x), previous[1] if y == "*" else float(y))
-                    yield layer, previous[0] / units, previous[1] / units, current[0] / units, current[1] / units
-                previous = current
+    """Wire segments in um on met1 to met4, in the order of the DEF."""
+    units, components, vias, nets = read_def(path)
+    for record in nets.values():
+        wires, placed_vias = route_shapes(record["routes"])
+        for layer, x0, y0, x1, y1 in wires:
+            if layer in PITCH:
+                yield layer, x0 / units, y0 / units, x1 / units, y1 / units
 
 
 def main():
@@ -49,7 +30,11 @@ def main():
 
     used = collections.defaultdict(float)
     count = 0
-    for layer, x0, y0, x1, y1 in segments(args.def_file):
+    try:
+        wires = list(segments(args.def_file))
+    except ParseError as error:
+        sys.exit(f"track_usage: {error}")
+    for layer, x0, y0, x1, y1 in wires:
         count += 1
         if HORIZONTAL[layer] and y0 == y1:
             low, high, fixed, axis = min(x0, x1), max(x0, x1), y0, 0
