@@ -12,7 +12,7 @@ SG_OWN_FILES = $(addprefix $(SPEED_GRADE)/rtl/,$(addsuffix .sv,$(SG_MODULES))) \
 	$(addprefix $(SPEED_GRADE)/,design.json shared.sha256 check_design.py)
 
 .PHONY: $(addprefix $(SPEED_GRADE)-,src shared diff bench synth floorplan place cts route final check equiv early floorplan-check \
-	power-sources views checks ci-signoff) $(SPEED_GRADE)
+	power-sources views checks ci-signoff own-bench) $(SPEED_GRADE)
 .PRECIOUS: $(SG_BUILD)/src.inputs
 
 # Copy
@@ -60,24 +60,10 @@ $(SPEED_GRADE)-bench: $(SG_BUILD)/bench.done
 $(SG_BUILD)/bench.inputs: $(SG_BUILD)/src.sha256 FORCE
 	$(call hash_inputs,bench)
 
+$(SG_BUILD)/bench.done: THREADS = 1
 $(SG_BUILD)/bench.done: $(SG_BUILD)/bench.inputs
-	@mkdir -p $(@D)/bench
-	cd $(SG_SRC) && $(PYTHON) -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' > ../bench/runs.txt
-	@test -s $(@D)/bench/runs.txt || { echo "$(SPEED_GRADE): design.json lists no runs"; exit 1; }
-	@cd $(SG_SRC) && \
-	period=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') && \
-	top=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])') && \
-	files=$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') && \
-	rtl=$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') && \
-	while read -r plusargs; do \
-		log=../bench/$$(echo $$plusargs | tr -d '+' | tr -c 'a-z0-9_\n' '_').log; \
-		echo "$(SPEED_GRADE) bench $$plusargs +period_ns=$$period"; \
-		$(SIMULATOR) --top $$top $$files tb/models/*.v $$rtl $(SIMULATOR_CELLS) \
-			$$plusargs +period_ns=$$period > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
-		grep -v '$(SIMULATOR_NOTES)' $$log | tail -n 1 | grep -qx 'BENCH PASS' || { tail -n 20 $$log; exit 1; }; \
-		! grep -q 'BENCH FAIL' $$log || { tail -n 20 $$log; exit 1; }; \
-		grep '^FIGURE' $$log || true; \
-	done < ../bench/runs.txt
+	$(call bench_runs,$(SG_SRC),$(SG_BUILD)/bench,,$(SPEED_GRADE))
+	@grep -h '^FIGURE' $(SG_BUILD)/bench/*workload*.log
 	@touch $@
 
 # Synthesis and layout
@@ -106,3 +92,27 @@ $(SPEED_GRADE)-checks: $(SG_BUILD)/src.sha256
 # Sign-off's checks of the sources, as CI runs them
 $(SPEED_GRADE)-ci-signoff: $(SG_BUILD)/src.sha256
 	signoff run $(SG_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-$(SPEED_GRADE)
+
+# The speed grade's own bench, with the files and runs that sign-off takes
+# from the configuration's [[extra_bench]], at the core period
+SG_EXTRA = $(PYTHON) -c 'import sys, tomllib; bench = tomllib.load(open("$(SG_CONFIG)", "rb"))["extra_bench"][0]; print(" ".join(bench[sys.argv[1]]) if sys.argv[1] != "top" else bench["top"])'
+
+$(SPEED_GRADE)-own-bench: $(SG_BUILD)/own_bench.done
+
+$(SG_BUILD)/own_bench.inputs: $(SG_BUILD)/src.sha256 $(SG_CONFIG) $$(shell $(SG_EXTRA) files) FORCE
+	$(call hash_inputs,own_bench)
+
+$(SG_BUILD)/own_bench.done: $(SG_BUILD)/own_bench.inputs
+	@mkdir -p $(@D)/own_bench
+	@period=$$($(PYTHON) -c 'import json; print(json.load(open("$(SG_SRC)/design.json"))["clocks"][0]["period_ns"])'); \
+	status=0; \
+	for plusargs in $$($(SG_EXTRA) plusargs); do \
+		log=$(@D)/own_bench/$$(echo $$plusargs | tr -d '+' | tr -c 'a-z0-9_\n' '_').log; \
+		$(SIMULATOR) --top $$($(SG_EXTRA) top) $$($(SG_EXTRA) files) $(SG_SRC)/tb/models/*.v $(SG_RTL) $(SIMULATOR_CELLS) \
+			$$plusargs +period_ns=$$period > $$log 2>&1 \
+			&& grep -v '$(SIMULATOR_NOTES)' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log \
+			&& echo "PASS $$plusargs +period_ns=$$period" \
+			|| { echo "FAIL $$plusargs +period_ns=$$period"; grep -E 'BENCH FAIL|Error' $$log | head -n 5; status=1; }; \
+	done; \
+	test $$status -eq 0
+	@touch $@
