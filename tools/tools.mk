@@ -2,6 +2,7 @@
 
 # Synthesis, layout and equivalence
 SYNTHESIS = gatesyn tools/synth.tcl
+UNIT_SYNTHESIS = gatesyn tools/synth_acs_unit.tcl
 LAYOUT = laypnr -exit
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
 LAYOUT_INPUTS = $(LAYOUT_HOOKS)
