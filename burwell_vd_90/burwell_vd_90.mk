@@ -9,7 +9,7 @@ SG_CONFIG = signoff/$(SPEED_GRADE).toml
 SG_MODULES = bvd_acs_unit bvd_acs_array bvd_branch_metric bvd_align_monitor bvd_traceback burwell_vd
 SG_OWN_FILES = $(addprefix $(SPEED_GRADE)/rtl/,$(addsuffix .sv,$(SG_MODULES))) \
 	$(addprefix $(SPEED_GRADE)/constraints/burwell_vd.,func.sdc shift.sdc) \
-	$(addprefix $(SPEED_GRADE)/,design.json shared.sha256 check_design.py)
+	$(addprefix $(SPEED_GRADE)/,design.json shared.sha256 check_design.py tb/released_unit.py tb/bvd_acs_unit_released.sv)
 
 .PHONY: $(addprefix $(SPEED_GRADE)-,src shared diff bench synth floorplan place cts route final check equiv early floorplan-check \
 	power-sources views checks ci-signoff own-bench) $(SPEED_GRADE)
@@ -26,6 +26,8 @@ $(SG_BUILD)/src.inputs: $(ECO_ROOT)/eco3/src.sha256 $(SG_OWN_FILES) eco/design_j
 	$(call hash_inputs,$(SPEED_GRADE))
 
 $(SG_BUILD)/src.sha256: $(SG_BUILD)/src.inputs
+	@$(PYTHON) $(SPEED_GRADE)/tb/released_unit.py $(ECO_ROOT)/eco3/src/rtl/bvd_acs_unit.sv | cmp -s - $(SPEED_GRADE)/tb/bvd_acs_unit_released.sv \
+		|| { echo "$(SPEED_GRADE): tb/bvd_acs_unit_released.sv is not the released unit that released_unit.py writes"; exit 1; }
 	rm -rf $(SG_SRC)
 	mkdir -p $(SG_SRC)
 	tar -C $(ECO_ROOT)/eco3/src --exclude=__pycache__ -cf - . | tar -C $(SG_SRC) -xf -
@@ -116,3 +118,28 @@ $(SG_BUILD)/own_bench.done: $(SG_BUILD)/own_bench.inputs
 	done; \
 	test $$status -eq 0
 	@touch $@
+
+# Timing of the ACS unit alone
+# The unit is synthesized as a top of its own and timed at the slow corner
+# between models of the array's loop wires. REPEATER and EXTRA_ROOT_LOAD (fF)
+# change the broadcast model, ACS_UNIT_SOURCE and ACS_UNIT_TOP the unit.
+ACS_UNIT_BUILD = $(SG_BUILD)/acs_unit
+ACS_UNIT_SOURCE ?= $(SPEED_GRADE)/rtl/bvd_acs_unit.sv
+ACS_UNIT_TOP ?= bvd_acs_unit
+REPEATER ?= buf_6
+EXTRA_ROOT_LOAD ?= 0
+
+.PHONY: acs-unit-timing
+acs-unit-timing:
+	@mkdir -p $(ACS_UNIT_BUILD)
+	BUILD=$(ACS_UNIT_BUILD) UNIT_TOP=$(ACS_UNIT_TOP) UNIT_CONSTRAINTS=scripts/acs_unit.sdc \
+		$(UNIT_SYNTHESIS) $(ACS_UNIT_SOURCE) > $(ACS_UNIT_BUILD)/$(ACS_UNIT_TOP).log 2>&1 \
+		|| { tail -n 20 $(ACS_UNIT_BUILD)/$(ACS_UNIT_TOP).log; exit 1; }
+	@grep -E '^(cells|area) ' $(ACS_UNIT_BUILD)/$(ACS_UNIT_TOP).log
+	@UNIT_NETLIST=$(ACS_UNIT_BUILD)/$(ACS_UNIT_TOP).v UNIT_TOP=$(ACS_UNIT_TOP) OUT=$(ACS_UNIT_BUILD)/$(ACS_UNIT_TOP) \
+		REPEATER=$(REPEATER) EXTRA_ROOT_LOAD=$(EXTRA_ROOT_LOAD) REQUIRED_SLACK=0.12 \
+		$(LAYOUT) scripts/acs_unit_timing.tcl > $(ACS_UNIT_BUILD)/$(ACS_UNIT_TOP).timing.log 2>&1; status=$$?; \
+	grep -E '^(structure|wire model|[a-z_]+ path slack|acs unit timing)' $(ACS_UNIT_BUILD)/$(ACS_UNIT_TOP).timing.log; \
+	tail -n 1 $(ACS_UNIT_BUILD)/$(ACS_UNIT_TOP).timing.log | grep -q '^acs unit timing: PASS' || status=1; \
+	grep -q '^acs unit timing: ' $(ACS_UNIT_BUILD)/$(ACS_UNIT_TOP).timing.log || tail -n 10 $(ACS_UNIT_BUILD)/$(ACS_UNIT_TOP).timing.log; \
+	exit $$status

@@ -1,7 +1,8 @@
 // Add-compare-select array, one unit per trellis state.
 //
 // Every unit takes the metrics and pointers of its eight predecessors, wired
-// from the encoder's observer form, and the branch metrics of subsets 2j + n5.
+// from the encoder's observer form, the branch metrics of subsets 2j + n5 and
+// the four branch-metric differences of its pairs for n5.
 // Metrics and pointers sit behind one clock gate per butterfly group and hold
 // on bubbles. The page flag on the free-running clock tells the units when a
 // valid step is the first of its page, so that pointers restart there.
@@ -15,6 +16,7 @@ module bvd_acs_array #(
   input  logic         bm_valid,
   input  logic [7:0]   bm_slot,
   input  logic [79:0]  bm_metric,
+  input  logic [47:0]  bm_difference,
   output logic         acs_valid,
   output logic [7:0]   acs_slot,
   output logic [191:0] acs_decision,
@@ -78,6 +80,7 @@ module bvd_acs_array #(
     logic [55:0] pred_metric;
     logic [47:0] pred_pointer;
     logic [39:0] branch_metric;
+    logic [23:0] pair_difference;
 
     for (genvar j = 0; j < 8; j++) begin : g_branch
       localparam logic [5:0] PRED = predecessor(STATE, 3'(j));
@@ -88,21 +91,24 @@ module bvd_acs_array #(
       assign branch_metric[5*j +: 5] = bm_metric[5*SUBSET +: 5];
     end
 
+    assign pair_difference = bm_difference[24*int'(STATE[5]) +: 24];
+
     bvd_acs_unit #(
       .STATE (STATE)
     ) u_unit (
-      .clk            (clk),
-      .gated_clk      (gated_clk[GROUP]),
-      .rst_n          (rst_n),
-      .valid          (bm_valid),
-      .page_start     (page_start),
-      .pred_metric    (pred_metric),
-      .pred_pointer   (pred_pointer),
-      .branch_metric  (branch_metric),
-      .metric         (metric[n]),
-      .pointer        (pointer[n]),
-      .source_pointer (source_pointer[n]),
-      .decision       (decision[n])
+      .clk             (clk),
+      .gated_clk       (gated_clk[GROUP]),
+      .rst_n           (rst_n),
+      .valid           (bm_valid),
+      .page_start      (page_start),
+      .pred_metric     (pred_metric),
+      .pred_pointer    (pred_pointer),
+      .branch_metric   (branch_metric),
+      .pair_difference (pair_difference),
+      .metric          (metric[n]),
+      .pointer         (pointer[n]),
+      .source_pointer  (source_pointer[n]),
+      .decision        (decision[n])
     );
 
     assign acs_metric[7*n +: 7]  = metric[n];
