@@ -9,7 +9,8 @@ SG_CONFIG = signoff/$(SPEED_GRADE).toml
 SG_MODULES = bvd_acs_unit bvd_acs_array bvd_branch_metric bvd_align_monitor bvd_traceback burwell_vd
 SG_OWN_FILES = $(addprefix $(SPEED_GRADE)/rtl/,$(addsuffix .sv,$(SG_MODULES))) \
 	$(addprefix $(SPEED_GRADE)/constraints/burwell_vd.,func.sdc shift.sdc) \
-	$(addprefix $(SPEED_GRADE)/,design.json shared.sha256 check_design.py tb/released_unit.py tb/bvd_acs_unit_released.sv)
+	$(addprefix $(SPEED_GRADE)/,design.json shared.sha256 check_design.py tb/released_unit.py tb/bvd_acs_unit_released.sv \
+	tb/start_expect.py tb/start_expect.hex)
 
 .PHONY: $(addprefix $(SPEED_GRADE)-,src shared diff bench synth floorplan place cts route final check equiv early floorplan-check \
 	power-sources views checks ci-signoff own-bench) $(SPEED_GRADE)
@@ -26,7 +27,7 @@ $(SG_BUILD)/src.inputs: $(ECO_ROOT)/eco3/src.sha256 $(SG_OWN_FILES) eco/design_j
 	$(call hash_inputs,$(SPEED_GRADE))
 
 $(SG_BUILD)/src.sha256: $(SG_BUILD)/src.inputs
-	@$(PYTHON) $(SPEED_GRADE)/tb/released_unit.py $(ECO_ROOT)/eco3/src/rtl/bvd_acs_unit.sv | cmp -s - $(SPEED_GRADE)/tb/bvd_acs_unit_released.sv \
+	@$(PYTHON) $(SPEED_GRADE)/tb/released_unit.py $(ECO_ROOT)/eco3/src/rtl/bvd_acs_unit.sv $(SG_BUILD)/released_unit.sv && cmp -s $(SG_BUILD)/released_unit.sv $(SPEED_GRADE)/tb/bvd_acs_unit_released.sv \
 		|| { echo "$(SPEED_GRADE): tb/bvd_acs_unit_released.sv is not the released unit that released_unit.py writes"; exit 1; }
 	rm -rf $(SG_SRC)
 	mkdir -p $(SG_SRC)
@@ -36,6 +37,7 @@ $(SG_BUILD)/src.sha256: $(SG_BUILD)/src.inputs
 	cp $(SPEED_GRADE)/design.json $(SG_SRC)/design.json
 	cd $(SG_SRC) && sha256sum --quiet -c $(abspath $(SPEED_GRADE)/shared.sha256) \
 		|| { echo "$(SPEED_GRADE): eco3's copy differs from the files that the speed grade shares"; exit 1; }
+	$(PYTHON) $(SPEED_GRADE)/tb/start_expect.py --check --source $(SG_SRC)
 	$(PYTHON) $(SPEED_GRADE)/check_design.py $(ECO_ROOT)/eco3/src/design.json $(SG_SRC)/design.json
 	$(PYTHON) eco/design_json.py $(SG_SRC) --out $(SG_BUILD)/design.json
 	cd $(SG_SRC) && find . -type f | sort | xargs sha256sum > ../src.sha256.new
@@ -97,25 +99,27 @@ $(SPEED_GRADE)-ci-signoff: $(SG_BUILD)/src.sha256
 
 # The speed grade's own bench, with the files and runs that sign-off takes
 # from the configuration's [[extra_bench]], at the core period
-SG_EXTRA = $(PYTHON) -c 'import sys, tomllib; bench = tomllib.load(open("$(SG_CONFIG)", "rb"))["extra_bench"][0]; print(" ".join(bench[sys.argv[1]]) if sys.argv[1] != "top" else bench["top"])'
+SG_EXTRA = $(PYTHON) -c 'import sys, tomllib; bench = tomllib.load(open("$(SG_CONFIG)", "rb"))["extra_bench"][0]; \
+	print({"top": bench["top"], "files": " ".join(bench["files"]), "plusargs": "\n".join(bench["plusargs"])}[sys.argv[1]])'
 
 $(SPEED_GRADE)-own-bench: $(SG_BUILD)/own_bench.done
 
-$(SG_BUILD)/own_bench.inputs: $(SG_BUILD)/src.sha256 $(SG_CONFIG) $$(shell $(SG_EXTRA) files) FORCE
+$(SG_BUILD)/own_bench.inputs: $(SG_BUILD)/src.sha256 $(SG_CONFIG) $(wildcard $(SPEED_GRADE)/tb/*) FORCE
 	$(call hash_inputs,own_bench)
 
 $(SG_BUILD)/own_bench.done: $(SG_BUILD)/own_bench.inputs
 	@mkdir -p $(@D)/own_bench
 	@period=$$($(PYTHON) -c 'import json; print(json.load(open("$(SG_SRC)/design.json"))["clocks"][0]["period_ns"])'); \
 	status=0; \
-	for plusargs in $$($(SG_EXTRA) plusargs); do \
-		log=$(@D)/own_bench/$$(echo $$plusargs | tr -d '+' | tr -c 'a-z0-9_\n' '_').log; \
+	$(SG_EXTRA) plusargs > $(@D)/own_bench/runs.txt; \
+	while read -r plusargs; do \
+		log=$(@D)/own_bench/$$(echo $$plusargs | cut -d ' ' -f 1 | tr -d '+' | tr -c 'a-z0-9_\n' '_').log; \
 		$(SIMULATOR) --top $$($(SG_EXTRA) top) $$($(SG_EXTRA) files) $(SG_SRC)/tb/models/*.v $(SG_RTL) $(SIMULATOR_CELLS) \
 			$$plusargs +period_ns=$$period > $$log 2>&1 \
 			&& grep -v '$(SIMULATOR_NOTES)' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log \
 			&& echo "PASS $$plusargs +period_ns=$$period" \
 			|| { echo "FAIL $$plusargs +period_ns=$$period"; grep -E 'BENCH FAIL|Error' $$log | head -n 5; status=1; }; \
-	done; \
+	done < $(@D)/own_bench/runs.txt; \
 	test $$status -eq 0
 	@touch $@
 

@@ -60,7 +60,7 @@ reason = "The ring holds the configuration, and the core loads it through a cloc
 [[crossing]]
 scheme = "qualified"
 from = ["u_align_monitor.window_growth", "u_align_monitor.status_flag"]
-reason = "The core holds each window result until the next window ends, and the ring takes it only after the status toggle has passed u_status_sync."
+reason = "The core holds each window result until the next window ends. It updates the result two core cycles after it flips the status toggle, and the ring takes the result on the second ring edge after the toggle has passed u_status_sync, at least 80 ns after the flip; the constraints bound the result's paths to one core period, so it has settled about 46 ns before it is taken."
 
 [[crossing]]
 scheme = "reset"
@@ -98,4 +98,5 @@ reason = "The ring holds the erasure switch with the window code, and the core l
 top = "burwell_vd_90_tb"
 files = ["burwell_vd_90/tb/burwell_vd_90_tb.sv", "burwell_vd_90/tb/acs_compare_case.sv", "burwell_vd_90/tb/bvd_acs_unit_released.sv",
     "burwell_vd_90/tb/difference_case.sv", "burwell_vd_90/tb/switch_phases_case.sv", "burwell_vd_90/tb/start_case.sv"]
-plusargs = ["+test=acs_compare", "+test=differences", "+test=switch_phases", "+test=start"]
+plusargs = ["+test=acs_compare +cases=build/burwell_vd_90/src/tests/cases/", "+test=differences +cases=build/burwell_vd_90/src/tests/cases/",
+    "+test=switch_phases +cases=build/burwell_vd_90/src/tests/cases/", "+test=start +cases=build/burwell_vd_90/src/tests/cases/"]

@@ -100,10 +100,13 @@ set_false_path -hold -from [get_clocks ring_clk] -to $configuration
 set status [get_cells {u_ring_node.u_status_sync.stage[0]* u_ring_node.result_growth[*]* u_ring_node.result_flag*
     u_ring_node.flagged_count[*]* u_ring_node.status_sticky*}]
 
-# The core holds growth and flag a core cycle before it flips status_toggle,
-# and the ring takes them two ring edges after the toggle reaches
-# u_status_sync. The same bound of 11.111 ns leaves over two ring periods. The
-# count and sticky bit behind STATUS bit 2 read the flag on the same edge.
+# The core flips status_toggle two core cycles before it updates growth and
+# flag, because the deeper pipeline brings the window's last growth three
+# cycles later while the toggle keeps its edge. The ring takes the result on
+# the second ring edge after the change leaves u_status_sync, at least 80 ns
+# after the flip, so with this bound of 11.111 ns the held bits settle about
+# 46 ns before they are taken. The count and sticky bit behind STATUS bit 2
+# read the flag on the same edge.
 set_max_delay 11.111 -ignore_clock_latency -from [get_clocks clk] -to $status
 # The held result does not change near the capturing edge, so no hold check applies.
 set_false_path -hold -from [get_clocks clk] -to $status

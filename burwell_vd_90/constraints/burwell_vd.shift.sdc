@@ -84,7 +84,8 @@ set_false_path -hold -from [get_clocks ring_clk] -to $configuration
 set status [get_cells {u_ring_node.u_status_sync.stage[0]* u_ring_node.result_growth[*]* u_ring_node.result_flag*
     u_ring_node.flagged_count[*]* u_ring_node.status_sticky*}]
 
-# As for the configuration, the functional bound of 11.111 ns is kept.
+# As for the configuration, the functional bound of 11.111 ns is kept, which
+# the result's two core cycles after the toggle rely on.
 set_max_delay 11.111 -ignore_clock_latency -from [get_clocks clk] -to $status
 # The held result does not change near the capturing edge, so no hold check applies.
 set_false_path -hold -from [get_clocks clk] -to $status

@@ -19,9 +19,9 @@ module burwell_vd (
   output logic [7:0]  scan_out
 );
 
-  // The choice word of slot k leaves the branch metric unit after edge k+7
-  // and its decoded step leaves the traceback after edge k+204.
-  localparam int PT_DELAY = 197;
+  // The choice word of slot k leaves the branch metric unit after edge k+8
+  // and its decoded step leaves the traceback after edge k+207.
+  localparam int PT_DELAY = 199;
 
   // Reset synchronizers
   logic core_rst_n;
@@ -80,6 +80,7 @@ module burwell_vd (
   logic [7:0]   bm_slot;
   logic [79:0]  bm_metric;
   logic [127:0] bm_choice;
+  logic [47:0]  bm_difference;
 
   bvd_symbol_metric u_symbol_metric (
     .clk       (clk),
@@ -111,7 +112,8 @@ module burwell_vd (
     .bm_valid  (bm_valid),
     .bm_slot   (bm_slot),
     .bm_metric (bm_metric),
-    .bm_choice (bm_choice)
+    .bm_choice (bm_choice),
+    .bm_difference (bm_difference)
   );
 
   // Add-compare-select and alignment monitor
@@ -137,6 +139,7 @@ module burwell_vd (
     .bm_valid     (bm_valid),
     .bm_slot      (bm_slot),
     .bm_metric    (bm_metric),
+    .bm_difference (bm_difference),
     .acs_valid    (acs_valid),
     .acs_slot     (acs_slot),
     .acs_decision (acs_decision),

@@ -6,12 +6,12 @@
 // the decoded steps back in slot order.
 //
 // Cycle offsets. Slot k sits on acs_slot in cycle c(k) and is stored at the end
-// of it. The read address in every cycle is acs_slot with the page bits
+// of it. The read address in cycle c(k) is that of slot k-2 with the page bits
 // advanced by two and the offset bits inverted, so page q-2 is read backward
 // while page q is written. An entry is traced three cycles after its address,
 // the first of a page in the cycle after start_valid, and enters the reorder
 // buffer at the end of that cycle. Slot k leaves on tb_valid and tb_step in
-// cycle c(k)+196.
+// cycle c(k)+198.
 module bvd_traceback (
   input  logic         clk,
   input  logic         rst_n,
@@ -26,11 +26,23 @@ module bvd_traceback (
   output logic [3:0]   tb_step
 );
 
-  // Survivor macros
-  logic [7:0]   read_address;
-  logic [191:0] macro_data;
+  // Read address, two slots behind the write
+  logic [7:0] slot_delay [2];
+  logic [7:0] read_address;
 
-  assign read_address = acs_slot ^ 8'b1011_1111;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_delay <= '{default: '0};
+    end else begin
+      slot_delay[0] <= acs_slot;
+      slot_delay[1] <= slot_delay[0];
+    end
+  end
+
+  assign read_address = slot_delay[1] ^ 8'b1011_1111;
+
+  // Survivor macros
+  logic [191:0] macro_data;
 
   bvd_sram_256x32 u_survivor_0 (
     .clk           (clk),
@@ -222,7 +234,13 @@ module bvd_traceback (
   always_ff @(posedge clk)
     tb_step <= reorder_read[3:0];
 
-  // start_valid at offset 2 of the page after start_page
-  a_start_in_time : assert property (@(posedge clk) disable iff (!rst_n) start_valid |-> acs_slot == {start_page + 2'd1, 6'd2});
+  // start_valid at offset 4 of the page after start_page
+  a_start_in_time : assert property (@(posedge clk) disable iff (!rst_n) start_valid |-> acs_slot == {start_page + 2'd1, 6'd4});
+
+  // A read stays 63 to 189 cycles ahead of the next write of its entry. The
+  // slot count holds 0 for some cycles after a reset, so the check starts once
+  // the delayed count moves.
+  a_read_clear : assert property (@(posedge clk) disable iff (!rst_n)
+    slot_delay[0] != slot_delay[1] |-> 8'(read_address - acs_slot) inside {[8'd63:8'd189]});
 
 endmodule
