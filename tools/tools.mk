@@ -2,7 +2,10 @@
 
 # Synthesis, layout and equivalence
 SYNTHESIS = gatesyn tools/synth.tcl
-UNIT_SYNTHESIS = gatesyn tools/synth_acs_unit.tcl
+UNIT_SYNTHESIS = gatesyn tools/synth_unit.tcl
+# Synthesis with every module kept; the argument names the run record, and
+# a constraint that names nothing ends the run with exit 2.
+PARTS_SYNTHESIS = gatesyn --run-record $(1) tools/synth_parts.tcl
 LAYOUT = laypnr -exit
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
 LAYOUT_INPUTS = $(LAYOUT_HOOKS)

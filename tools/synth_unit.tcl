@@ -1,8 +1,11 @@
-# Synthesis of one ACS unit alone with gatesyn, for its timing check (see tools.mk)
+# Synthesis of one module alone with gatesyn (see tools.mk)
+# UNIT_TOP names the module and UNIT_CONSTRAINTS its constraints. The register
+# settings are those of the whole design, so that the unit's flops and names
+# are the ones that the design's netlist will have.
 set build $::env(BUILD)
+set top $::env(UNIT_TOP)
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
-set top $::env(UNIT_TOP)
 
 set_thread_count $::env(THREADS)
 
@@ -22,8 +25,9 @@ set_keep_registers
 read_rtl -top $top {*}$argv
 read_sdc $::env(UNIT_CONSTRAINTS)
 
-synthesize
+synthesize -stages $build/${top}_stages
 
 report_results
 report_cell_usage -flat > $build/$top.cells.txt
-write_netlist -flat $build/$top.v
+report_estimate > $build/$top.estimate.txt
+write_netlist -flat -paths $build/$top.v
