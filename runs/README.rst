@@ -280,3 +280,11 @@ typical-only SRAM views, so it is an estimate.
      - n/a
      - 0 (KLayout deck), LVS clean
      - layouts identical to release-3
+   * - `synth-90-1 <synth-90-1.rst>`_
+     - synthesis of the speed grade at 11.111 ns, flat and with every module kept, beside eco3 at 12.5 and 11.111 ns, with a branch metric unit that was not final
+     - +0.10 (estimate)
+     - 0 (estimate)
+     - not timed
+     - n/a
+     - n/a
+     - 71,464 cells, 0.611 mm2 of cells, 0.661 mm2 scan netlist, routed area 790,400 um2 (estimate)
