@@ -59,13 +59,13 @@ $(SPEED_GRADE)-diff: $(ECO_ROOT)/eco3/src.sha256
 	done; true
 
 # Bench: eco3's runs at the speed grade's clock
-$(SPEED_GRADE)-bench: $(SG_BUILD)/bench.done
+$(SPEED_GRADE)-bench: $(SG_BUILD)/eco3_bench.done
 
-$(SG_BUILD)/bench.inputs: $(SG_BUILD)/src.sha256 FORCE
+$(SG_BUILD)/eco3_bench.inputs: $(SG_BUILD)/src.sha256 FORCE
 	$(call hash_inputs,bench)
 
-$(SG_BUILD)/bench.done: THREADS = 1
-$(SG_BUILD)/bench.done: $(SG_BUILD)/bench.inputs
+$(SG_BUILD)/eco3_bench.done: THREADS = 1
+$(SG_BUILD)/eco3_bench.done: $(SG_BUILD)/eco3_bench.inputs
 	$(call bench_runs,$(SG_SRC),$(SG_BUILD)/bench,,$(SPEED_GRADE))
 	@grep -h '^FIGURE' $(SG_BUILD)/bench/*workload*.log
 	@touch $@
@@ -147,3 +147,47 @@ acs-unit-timing:
 	tail -n 1 $(ACS_UNIT_BUILD)/$(ACS_UNIT_TOP).timing.log | grep -q '^acs unit timing: PASS' || status=1; \
 	grep -q '^acs unit timing: ' $(ACS_UNIT_BUILD)/$(ACS_UNIT_TOP).timing.log || tail -n 10 $(ACS_UNIT_BUILD)/$(ACS_UNIT_TOP).timing.log; \
 	exit $$status
+
+# Cells and area by unit
+# Synthesis with every module kept, of the copy in PARTS_SOURCE (eco3's or the
+# speed grade's) with the constraints in PARTS_CONSTRAINTS, into PARTS_BUILD.
+# The script prints cells, area, flops, adders, strong drivers and the area
+# that the scan swap adds, by unit, and the modules of PARTS_GROUPS by
+# register group.
+PARTS_SOURCE ?= $(SG_SRC)
+PARTS_CONSTRAINTS ?= $(PARTS_SOURCE)/constraints
+PARTS_BUILD ?= $(SG_BUILD)/parts
+PARTS_GROUPS ?= bvd_branch_metric bvd_align_monitor bvd_traceback
+SLOW_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+.PHONY: synth-parts
+synth-parts: $(patsubst %/src,%/src.sha256,$(PARTS_SOURCE)) $(SRAM_LIBS)
+	@mkdir -p $(PARTS_BUILD)/lib
+	@rm -f $(addprefix $(PARTS_BUILD)/,parts.v parts.txt masters.txt synth.run.json)
+	cp $(SRAM_LIBS) $(PARTS_BUILD)/lib/
+	BUILD=$(PARTS_BUILD) CONSTRAINTS=$(PARTS_CONSTRAINTS) $(call PARTS_SYNTHESIS,$(PARTS_BUILD)/synth.run.json) \
+		$$($(call eco_rtl,$(PARTS_SOURCE))) > $(PARTS_BUILD)/synth.log 2>&1 \
+		|| { tail -n 30 $(PARTS_BUILD)/synth.log; echo "synth-parts: synthesis failed, see $(PARTS_BUILD)/synth.log and synth.run.json"; exit 1; }
+	$(PYTHON) scripts/synth_parts.py $(PARTS_BUILD)/parts.v --liberty $(SLOW_LIBERTY) --masters $(PARTS_BUILD)/masters.txt \
+		$(addprefix --groups ,$(PARTS_GROUPS)) | tee $(PARTS_BUILD)/parts.txt
+
+# Branch metric unit alone
+# The unit is synthesized by itself and timed stage by stage at the slow
+# corner, with ideal clocks and the skew of the balanced tree charged to every
+# path. The check fails on a negative slack or a chain of full adders.
+BRANCH_METRIC_BUILD = $(SG_BUILD)/branch_metric
+BRANCH_METRIC_RTL = rtl/bvd_clock_gate.sv $(SPEED_GRADE)/rtl/bvd_branch_metric.sv
+
+.PHONY: $(SPEED_GRADE)-branch-metric
+
+$(SPEED_GRADE)-branch-metric: $(BRANCH_METRIC_BUILD)/timing.log
+
+$(BRANCH_METRIC_BUILD)/bvd_branch_metric.v: $(BRANCH_METRIC_RTL) tools/synth_unit.tcl flow/dont_use.tcl scripts/branch_metric_unit.sdc
+	@mkdir -p $(@D)
+	BUILD=$(@D) UNIT_TOP=bvd_branch_metric UNIT_CONSTRAINTS=scripts/branch_metric_unit.sdc $(UNIT_SYNTHESIS) $(BRANCH_METRIC_RTL) \
+		> $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+
+$(BRANCH_METRIC_BUILD)/timing.log: $(BRANCH_METRIC_BUILD)/bvd_branch_metric.v scripts/branch_metric_timing.tcl scripts/branch_metric_unit.sdc
+	BUILD=$(@D) $(LAYOUT) scripts/branch_metric_timing.tcl > $@.new 2>&1 || { tail -n 30 $@.new; exit 1; }
+	@mv -f $@.new $@
+	@sed -n '/^== size/,$$p' $@
