@@ -457,7 +457,7 @@ $(STAGE_CHECKS)/clock_tree.done: $(STAGE_CHECKS)/clock_tree.inputs
 
 # Floorplan and scan targets of the same database
 stage-floorplan-check: $(STAGE_CHECKS)/floorplan.done
-$(STAGE_CHECKS)/floorplan.inputs: scripts/check_floorplan.tcl scripts/check_report.tcl flow/config.tcl FORCE
+$(STAGE_CHECKS)/floorplan.inputs: scripts/check_floorplan.tcl scripts/check_report.tcl flow/config.tcl $(FLOW_SETTINGS) FORCE
 	$(call hash_with_database,floorplan)
 $(STAGE_CHECKS)/floorplan.done: $(STAGE_CHECKS)/floorplan.inputs
 	@CHECK_DATABASE=$(LAYOUT_DATABASE) $(LAYOUT) scripts/check_floorplan.tcl > $(STAGE_CHECKS)/floorplan.log 2>&1; status=$$?; \
@@ -474,7 +474,8 @@ clean:
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-CI_STEPS = ci-signoff model place check equiv early floorplan-check scan-shift four-state
+CI_STEPS = ci-signoff model place check equiv early floorplan-check scan-shift four-state \
+	burwell_vd_90-ci-signoff burwell_vd_90-place burwell_vd_90-early
 
 ci-signoff:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff

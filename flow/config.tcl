@@ -162,3 +162,10 @@ set route(end_iteration) 64
 set final(fill_masters) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set final(rc_max) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set final(rc_min) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# Settings of a variant
+# A variant's build names a file of the settings that differ from these
+# (FLOW_SETTINGS), which is read last so that its values win.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

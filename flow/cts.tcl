@@ -312,8 +312,29 @@ foreach group [split_by_load [concat $taps $upper_loads] $cts(arm_load) [list [l
   $arm setPlacementStatus PLACED
   lappend arms [load_of [$arm findITerm A]]
 }
+
+# Roots
+# The load split halves a group until it fits, so one arm over what two
+# roots carry would give four. A variant may instead deal the arms evenly
+# over the fewest roots that carry them.
+if {[info exists cts(root_split)] && $cts(root_split) eq "even"} {
+  set count [expr {int(ceil([group_load $arms] / $cts(root_load)))}]
+  while 1 {
+    set size [expr {int(ceil([llength $arms] / double($count)))}]
+    set root_groups {}
+    for {set first 0} {$first < [llength $arms]} {incr first $size} {
+      lappend root_groups [lrange $arms $first [expr {$first + $size - 1}]]
+    }
+    if {[tcl::mathfunc::max {*}[lmap group $root_groups {group_load $group}]] <= $cts(root_load) || $size == 1} {
+      break
+    }
+    incr count
+  }
+} else {
+  set root_groups [split_by_load $arms $cts(root_load)]
+}
 set roots 0
-foreach group [split_by_load $arms $cts(root_load)] {
+foreach group $root_groups {
   set root [clock_buffer clk_root_$roots $cts(root_buffer) $pin_x $foot_y $clk_net]
   foreach load $group {
     move_pin [lindex $load 0] [output_net $root]
@@ -322,6 +343,7 @@ foreach group [split_by_load $arms $cts(root_load)] {
 }
 puts [format "Clock tree: %d gates and leaves, %d level buffers, %d taps, %d macro branches, %d arms, %d roots" \
   [llength $drivers] [llength $levels] [llength $taps] [llength $upper_loads] [llength $arms] $roots]
+puts "Roots: [join [lmap group $root_groups {format {%d arms, %.1f fF} [llength $group] [expr {1000 * [group_load $group]}]}] {; }]"
 if {[llength [$clk_net getITerms]] != $roots} {
   error "[expr {[llength [$clk_net getITerms]] - $roots}] sinks left on the clk port"
 }
@@ -432,6 +454,155 @@ foreach net [$block getNets] {
 }
 detailed_placement
 
+# Skew groups
+# A variant may name clock groups by their launch and capture registers.
+# The skew of a capture leaf is the latest launch arrival of its group
+# against the leaf's earliest capture arrival, both derated and with no
+# common path credited, as across roots. A leaf over cts(skew_limit) gets
+# the smallest clock delay cell that covers the excess, or else the
+# largest that fits, with its latest pin kept cts(skew_room) below both
+# the latest launch of its group and the latest pin of the tree. The
+# measure is repeated for up to cts(skew_rounds) rounds. The leaves of a
+# macro's capture registers are left alone, since they must stay ahead of
+# the macro's clock pins.
+proc clock_window {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+
+proc group_leaves {pattern} {
+  global cts
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match $pattern [$inst getName]] || ![$master isSequential] || [$master getName] eq $cts(gate_master)} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict lappend leaves [[$driver getInst] getName] [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  if {![dict size $leaves]} {
+    error "no clocked registers match $pattern"
+  }
+  return $leaves
+}
+
+proc covering_delay {lag room} {
+  global cts
+  set best ""
+  foreach {master delay} [lsort -real -stride 2 -index 1 $cts(balance_cells)] {
+    if {$delay > $room} {
+      break
+    }
+    set best $master
+    if {$delay >= $lag} {
+      break
+    }
+  }
+  return $best
+}
+
+if {[info exists cts(skew_groups)]} {
+  set skew_report [open $reports/skew_groups.rpt w]
+  set balanced 0
+  for {set round 1} {$round <= $cts(skew_rounds) + 1} {incr round} {
+    estimate_parasitics -placement
+    set tree_latest -1e30
+    foreach pin [all_registers -clock_pins] {
+      if {[get_full_name [lindex [get_property $pin clocks] 0]] eq "clk"} {
+        set tree_latest [expr {max($tree_latest, [lindex [clock_window $pin] 1])}]
+      }
+    }
+    set limits [dict create]
+    foreach {name launch capture} $cts(skew_groups) {
+      set launch_latest -1e30
+      dict for {leaf pins} [group_leaves $launch] {
+        foreach pin $pins {
+          set launch_latest [expr {max($launch_latest, [lindex [clock_window $pin] 1])}]
+        }
+      }
+      set worst -1e30
+      set over 0
+      dict for {leaf pins} [group_leaves $capture] {
+        set early 1e30
+        set late -1e30
+        foreach pin $pins {
+          lassign [clock_window $pin] pin_early pin_late
+          set early [expr {min($early, $pin_early)}]
+          set late [expr {max($late, $pin_late)}]
+        }
+        set skew [expr {$launch_latest - $early}]
+        set worst [expr {max($worst, $skew)}]
+        if {$skew > $cts(skew_limit)} {
+          incr over
+          set lag [expr {$skew - $cts(skew_limit)}]
+          set room [expr {min($tree_latest, $launch_latest) - $late - $cts(skew_room)}]
+          if {[dict exists $limits $leaf]} {
+            lassign [dict get $limits $leaf] other_lag other_room
+            set lag [expr {max($lag, $other_lag)}]
+            set room [expr {min($room, $other_room)}]
+          }
+          dict set limits $leaf [list $lag $room]
+        }
+        puts $skew_report [format "round %d %-14s %-60s %3d pins, early %.3f ns, late %.3f ns, skew %.3f ns" \
+          $round $name $leaf [llength $pins] $early $late $skew]
+      }
+      puts [format "Skew group %s, round %d: latest launch %.3f ns, worst skew %.3f ns, %d leaves over %.2f ns" \
+        $name $round $launch_latest $worst $over $cts(skew_limit)]
+    }
+    if {$round > $cts(skew_rounds) || ![dict size $limits]} {
+      break
+    }
+
+    set lifted 0
+    dict for {leaf window} $limits {
+      set inst [$block findInst $leaf]
+      set master [[$inst getMaster] getName]
+      if {$master ni [list $cts(level_buffer) $cts(gate_master)]} {
+        continue
+      }
+      set macro_leaf 0
+      foreach iterm [[[$inst findITerm [expr {$master eq $cts(gate_master) ? "GCLK" : "X"}]] getNet] getITerms] {
+        if {[string match *.read_data* [[$iterm getInst] getName]]} {
+          set macro_leaf 1
+        }
+      }
+      set cell [covering_delay {*}$window]
+      if {$macro_leaf || $cell eq ""} {
+        continue
+      }
+      set box [$inst getBBox]
+      set input [expr {$master eq $cts(gate_master) ? "CLK" : "A"}]
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $leaf/$input] \
+        -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name clk_skew_$balanced -net_name clk_skew_${balanced}_clk
+      incr balanced
+      incr lifted
+    }
+    foreach net [$block getNets] {
+      if {[string match clk_skew_* [$net getName]]} {
+        $net setSigType CLOCK
+      }
+    }
+    puts "Skew groups, round $round: $lifted of [dict size $limits] leaves over the limit delayed"
+    detailed_placement
+    if {!$lifted} {
+      break
+    }
+  }
+  close $skew_report
+  puts "Skew groups: $balanced clock delay cells"
+}
+
 # Port registers
 # The port budgets count from the mean arrival of all registers, so a
 # register on a port path must be clocked near that mean. A leaf whose port
@@ -527,5 +698,23 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap fanout} > $reports/hold.rpt
+
+# Every endpoint of the skew groups
+if {[info exists cts(skew_groups)]} {
+  set slack_report [open $reports/skew_groups_slack.rpt w]
+  foreach {name launch capture} $cts(skew_groups) {
+    set from [concat {*}[dict values [group_leaves $launch]]]
+    set to [get_cells -of_objects [concat {*}[dict values [group_leaves $capture]]]]
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay max -from $from -to $to -sort_by_slack -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    puts [format "Skew group %s: worst setup slack %.3f ns" $name $worst]
+    with_output_to_variable text {report_checks -path_delay max -from $from -to $to -sort_by_slack \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -format end}
+    puts $slack_report "Skew group $name\n$text"
+  }
+  close $slack_report
+}
 write_db $::env(BUILD)/cts.odb
 write_def $::env(BUILD)/cts.def

@@ -339,6 +339,68 @@ if {[dict size $states] != 64} {
 }
 puts [format "ACS columns: %d cells of 64 units in 8 columns of %.1f um" $members $column_width]
 
+# Unit registers outside the units
+# A variant may name registers of the array that belong to one unit each,
+# by a pattern whose index, divided by the bits of a unit, gives its state.
+# They join that unit's column.
+if {[info exists floorplan(column_registers)]} {
+  foreach {pattern bits} $floorplan(column_registers) {
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [$inst getName] -> index] && [[$inst getMaster] isSequential]} {
+        [dict get $groups [butterfly_group [expr {$index / $bits}]]] addInst $inst
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "no registers match $pattern"
+    }
+    puts "ACS columns: $count registers of $pattern"
+  }
+}
+
+# Broadcast registers
+# A variant may fence the registers whose outputs every column takes, the
+# branch metrics and their differences, on the east edge of the front end
+# and centred on the band. Their wires then enter the array at mid-height,
+# between its middle bands, and leave the south band to the array's own
+# long wires. Every pattern must match registers.
+if {[info exists floorplan(broadcast_registers)]} {
+  set registers {}
+  foreach pattern $floorplan(broadcast_registers) {
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+        dict set registers $inst 1
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "no registers match $pattern"
+    }
+  }
+  set registers [dict keys $registers]
+  set register_area 0.0
+  foreach inst $registers {
+    set master [$inst getMaster]
+    set register_area [expr {$register_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  set height $floorplan(broadcast_height)
+  set width [expr {ceil($register_area / $floorplan(broadcast_density) / $height / $site_width) * $site_width}]
+  set centre_y [expr {($band_y0 + $band_y1) / 2.0}]
+  set y0 [expr {$core_y0 + round(($centre_y - $height / 2.0 - $core_y0) / $row_height) * $row_height}]
+  set y1 [expr {$y0 + round($height / $row_height) * $row_height}]
+  set region [odb::dbRegion_create $block broadcast_registers]
+  odb::dbBox_create $region [ord::microns_to_dbu [expr {$acs_x0 - $width}]] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $acs_x0] [ord::microns_to_dbu $y1]
+  set group [odb::dbGroup_create $region broadcast_registers]
+  foreach inst $registers {
+    $group addInst $inst
+  }
+  puts [format "Broadcast registers: %d in %.1f x %.1f um at (%.1f, %.1f)" \
+    [llength $registers] $width [expr {$y1 - $y0}] [expr {$acs_x0 - $width}] $y0]
+}
+
 # Power grid
 source flow/pdn.tcl
 

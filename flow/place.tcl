@@ -20,6 +20,9 @@ set_placement_padding -masters $place(tie_master) -left 1 -right 1
 set unit_area 0.0
 set column_area 0.0
 foreach region [$block getRegions] {
+  if {![string match acs_group_* [$region getName]]} {
+    continue
+  }
   foreach box [$region getBoundaries] {
     set column_area [expr {$column_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
   }
@@ -39,7 +42,7 @@ global_placement -routability_driven -density $column_density
 # shut out the monitor's tree, the decision registers and the buffers of the
 # broadcast nets, which belong among the units. The units therefore keep the
 # places of this first pass, the columns are taken away, and a second pass
-# places the rest of the logic around them.
+# places the rest of the logic around them. Any other region stays.
 set columns {}
 set units {}
 set array_x0 [[$block getDieArea] xMax]
@@ -47,6 +50,9 @@ set array_y0 [[$block getDieArea] yMax]
 set array_x1 0
 set array_y1 0
 foreach region [$block getRegions] {
+  if {![string match acs_group_* [$region getName]]} {
+    continue
+  }
   foreach box [$region getBoundaries] {
     lappend columns [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     set array_x0 [expr {min($array_x0, [$box xMin])}]
@@ -162,7 +168,11 @@ puts "Spare cells: $spare_cells"
 estimate_parasitics -placement
 repair_design
 detailed_placement
-repair_timing -setup
+if {[info exists place(repair_margin)]} {
+  repair_timing -setup -setup_margin $place(repair_margin)
+} else {
+  repair_timing -setup
+}
 detailed_placement
 check_placement -verbose
 
@@ -172,6 +182,18 @@ foreach {layer adjustment} $place(layer_adjustments) {
 }
 global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -allow_congestion -verbose
 estimate_parasitics -global_routing
+
+# Repair on the global route's wires
+# The global route's wires run longer than the placement's estimate, so a
+# variant may repair again on them, with the margin that its tree is planned
+# to take, and route again for the reports.
+if {[info exists place(route_repair)] && $place(route_repair)} {
+  repair_timing -setup -setup_margin $place(repair_margin)
+  detailed_placement
+  check_placement -verbose
+  global_route -congestion_report_file $reports/congestion.rpt -congestion_iterations 100 -allow_congestion -verbose
+  estimate_parasitics -global_routing
+}
 
 # Congestion map
 # The map keeps the ACS columns as regions.
@@ -184,5 +206,38 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} > $reports/setup.rpt
 report_failing_paths -format tsv -max_count 200 -file $reports/failing_paths.tsv
+
+# Setup with the planned skew
+# The clocks are still ideal here, so a variant may take the skew that its
+# tree is planned to leave off the setup slack of every clk endpoint. The
+# endpoints that then fail are counted by the unit that captures them.
+if {[info exists place(planned_skew)]} {
+  set worst 1e30
+  set total 0.0
+  set failing [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $place(planned_skew) -group_path_count 1000000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {[get_full_name [get_property $path endpoint_clock]] eq "clk"} {
+      set slack [expr {$slack - $place(planned_skew)}]
+    }
+    set worst [expr {min($worst, $slack)}]
+    if {$slack >= 0} {
+      continue
+    }
+    set total [expr {$total + $slack}]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {![regexp {^(u_[a-z_]+)} $endpoint -> unit]} {
+      set unit other
+    }
+    dict incr failing $unit
+  }
+  if {$worst < 1e30} {
+    puts [format "Setup with %.2f ns of skew: worst %.3f ns, total %.2f ns, failing endpoints by unit: %s" \
+      $place(planned_skew) $worst $total [expr {[dict size $failing] ? $failing : "none"}]]
+  } else {
+    puts [format "Setup with %.2f ns of skew: every endpoint meets" $place(planned_skew)]
+  }
+}
 write_db $::env(BUILD)/place.odb
 write_def $::env(BUILD)/place.def

@@ -42,16 +42,21 @@ module bvd_acs_array #(
   endfunction
 
   // Page flag
-  logic page_open;
-  logic page_start;
+  // Each butterfly group has its own copy of the flag, because a single
+  // register would drive the pointer select of all 64 units across the
+  // array. The copies load the same value.
+  logic [7:0] page_open;
+  logic [7:0] page_start;
 
-  assign page_start = (bm_slot[5:0] == 6'd0) || page_open;
+  for (genvar g = 0; g < 8; g++) begin : g_page
+    assign page_start[g] = (bm_slot[5:0] == 6'd0) || page_open[g];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      page_open <= 1'b1;
-    end else begin
-      page_open <= page_start && !bm_valid;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        page_open[g] <= 1'b1;
+      end else begin
+        page_open[g] <= page_start[g] && !bm_valid;
+      end
     end
   end
 
@@ -100,7 +105,7 @@ module bvd_acs_array #(
       .gated_clk       (gated_clk[GROUP]),
       .rst_n           (rst_n),
       .valid           (bm_valid),
-      .page_start      (page_start),
+      .page_start      (page_start[GROUP]),
       .pred_metric     (pred_metric),
       .pred_pointer    (pred_pointer),
       .branch_metric   (branch_metric),
@@ -112,7 +117,7 @@ module bvd_acs_array #(
     );
 
     assign acs_metric[7*n +: 7]  = metric[n];
-    assign acs_pointer[6*n +: 6] = page_open ? STATE : pointer[n];
+    assign acs_pointer[6*n +: 6] = page_open[GROUP] ? STATE : pointer[n];
   end
 
   // Decisions and tag

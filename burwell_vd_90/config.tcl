@@ -1,0 +1,64 @@
+# Layout settings of burwell_vd_90 that differ from flow/config.tcl
+
+# Outline
+# Sized for the routed area that the first synthesis gives by the base's
+# rule (run record synth-90-1): the base's 542,029 um2 of route-4, plus 1.187
+# times the 207,744 um2 that the speed grade adds to the scan netlist, plus
+# the clock balance cells.
+set floorplan(routed_area) 790000
+
+# Front end and columns
+# The branch metric unit grew by about 100,000 um2 against 66,000 um2 in the
+# ACS units, so the front end takes 70 um more of the band and the columns
+# keep at least 128 um. At 490 um the front end filled to about 73% and
+# spilled into the channels, where its stage-to-stage wires ran over 2 mm.
+set floorplan(front_width) 560.0
+set floorplan(acs_column_width) 128.0
+
+# Each unit's three decision bits are registered in the array, and each of
+# these registers joins its unit's column. The long wire then runs from the
+# register to its survivor macro rather than from the unit into the array.
+set floorplan(column_registers) {{^u_acs_array\.acs_decision\\?\[([0-9]+)\\?\]} 3}
+
+# The registers of the last branch-metric stage, the differences and the
+# metrics, sit at mid-height on the east edge of the front end, in a fence
+# one met3 band (127 um) high at a cell density of 0.3.
+set floorplan(broadcast_registers) {u_branch_metric.stage6_difference* u_branch_metric.stage6_metric*}
+set floorplan(broadcast_height) 127.0
+set floorplan(broadcast_density) 0.30
+
+# Placement
+# Setup at placement, with ideal clocks, is also read with the skew that
+# the tree is planned to leave. The repair keeps that skew in hand, and
+# repairs again on the global route's wires, which took 1.5 ns more on the
+# loop paths than the placement's estimate.
+set place(planned_skew) 0.45
+set place(repair_margin) 0.45
+set place(route_repair) 1
+
+# The branch-metric spares sit beside the last stage's metric registers.
+set place(spare_groups) {
+  branch_metric {u_branch_metric.stage6_metric*} {sky130_fd_sc_hd__and2_2 96 sky130_fd_sc_hd__sdfrtp_1 10 sky130_fd_sc_hd__nand2_2 8 sky130_fd_sc_hd__nor2_2 8 sky130_fd_sc_hd__inv_2 8}
+  monitor {u_align_monitor.*} {sky130_fd_sc_hd__sdfrtp_1 4 sky130_fd_sc_hd__nand2_2 4 sky130_fd_sc_hd__nor2_2 4 sky130_fd_sc_hd__xor2_2 2 sky130_fd_sc_hd__mux2_2 2 sky130_fd_sc_hd__inv_2 4}
+  ring_node {u_ring_node.*} {sky130_fd_sc_hd__sdfrtp_1 6 sky130_fd_sc_hd__nand2_2 6 sky130_fd_sc_hd__nor2_2 6 sky130_fd_sc_hd__xor2_2 4 sky130_fd_sc_hd__and2_2 4 sky130_fd_sc_hd__mux2_2 4 sky130_fd_sc_hd__inv_2 6}
+}
+
+# Clock tree
+# The wider die and the new branch-metric stage are expected to add arms
+# beyond what two roots carry. Halving would then give four roots, so the
+# arms are dealt evenly over the fewest roots that carry them.
+set cts(root_split) even
+
+# Skew groups, as launch and capture registers. The limit is the skew that
+# the speed grade's timing budgets take, derated as sign-off reports it.
+# With the 5% derates it leaves about 0.18 ns between nominal arrivals near
+# 2.9 ns, less than the fastest delay cell, so a lifted leaf may come right
+# up to the latest launch of its group.
+set cts(skew_limit) 0.45
+set cts(skew_room) 0.0
+set cts(skew_rounds) 2
+set cts(skew_groups) {
+  acs_array {u_acs_array.*} {u_acs_array.*}
+  branch_metric {u_branch_metric.stage3_*} {u_branch_metric.stage4_*}
+  monitor {u_align_monitor.stage_1*} {u_align_monitor.stage_2*}
+}
