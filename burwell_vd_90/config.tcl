@@ -27,6 +27,17 @@ set floorplan(broadcast_registers) {u_branch_metric.stage6_difference* u_branch_
 set floorplan(broadcast_height) 127.0
 set floorplan(broadcast_density) 0.30
 
+# The survivor macros of the rows read out toward the core edge, and their
+# read-data registers sit in the rows there. Two of survivor 2's strayed to
+# the far edge in the first pass, and its clock branch then drove 3 mm of
+# wire to a latest pin of 3.63 ns.
+set floorplan(edge_capture_registers) {
+  survivor 0 u_traceback.u_survivor_0.read_data*
+  survivor 1 u_traceback.u_survivor_1.read_data*
+  survivor 2 u_traceback.u_survivor_2.read_data*
+  survivor 3 u_traceback.u_survivor_3.read_data*
+}
+
 # Placement
 # Setup at placement, with ideal clocks, is also read with the skew that
 # the tree is planned to leave. The repair keeps that skew in hand, and
