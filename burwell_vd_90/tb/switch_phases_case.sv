@@ -254,6 +254,23 @@ module switch_phases_case (
       fail($sformatf("ring edge before %0.3f ns came at %0.3f ns", rise, $realtime));
   endtask
 
+  // Ring edges that take the bytes of a write
+  // A process of its own counts them, because the simulator used by the
+  // coverage and mutant runs fails to build a fork in this task.
+  bit watching = 0;
+  int watched = 0;
+  real watched_time;
+
+  always @(posedge ring_clk) begin
+    if (watching && ring_in_valid === 1'b1) begin
+      watched++;
+      if (watched == 3) begin
+        watched_time = $realtime;
+        watching = 0;
+      end
+    end
+  end
+
   // One write of ERASE_EN and a read of WINDOW, with the write's data byte
   // taken on the ring edge at data_edge. Returns the edge seen.
   task automatic switch_write(real data_edge, bit value, output real data_seen);
@@ -264,13 +281,12 @@ module switch_phases_case (
     ring_frame(1'b1, RegWindow, written);
     ring_frame(1'b0, RegWindow, 8'h00);
     ring_align(data_edge - 4.0 * RingHalfPeriod);
-    fork
-      ring_transfer();
-      begin
-        repeat (3) @(posedge ring_clk iff ring_in_valid === 1'b1);
-        data_seen = $realtime;
-      end
-    join
+    watched = 0;
+    watching = 1;
+    ring_transfer();
+    if (watching)
+      fail("the data byte of a write was never taken");
+    data_seen = watched_time;
     if (ring_seen[0] !== {1'b1, 2'b11, 6'(NodeAddress)} || ring_seen[1] !== {1'b1, RegWindow}
         || ring_seen[2] !== {1'b1, written})
       fail($sformatf("write of WINDOW came back as %03h %03h %03h", ring_seen[0], ring_seen[1], ring_seen[2]));
@@ -355,6 +371,15 @@ module switch_phases_case (
     end
   endtask
 
+  bit lines_started = 0;
+  bit lines_done = 0;
+
+  initial begin
+    wait (lines_started);
+    drive_lines();
+    lines_done = 1;
+  end
+
   initial begin
     wait (selected);
     load_case();
@@ -362,10 +387,9 @@ module switch_phases_case (
     @(negedge clk);
     core_period = edge_times[1] - edge_times[0];
     wait (ring_rst_n === 1'b1);
-    fork
-      drive_lines();
-      write_all();
-    join
+    lines_started = 1;
+    write_all();
+    wait (lines_done);
     repeat (400) @(posedge clk);
     if (words_seen != case_valid)
       fail($sformatf("%0d words out, the case has %0d", words_seen, case_valid));
