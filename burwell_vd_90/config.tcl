@@ -22,21 +22,13 @@ set floorplan(column_registers) {{^u_acs_array\.acs_decision\\?\[([0-9]+)\\?\]} 
 
 # The registers of the last branch-metric stage, the differences and the
 # metrics, sit at mid-height on the east edge of the front end, in a fence
-# one met3 band (127 um) high at a cell density of 0.3.
+# three met3 bands (381 um) high at a cell density of 0.3. In one band
+# (127 um) their 112 wires left the fence together, and each column then
+# carried its share up and down from mid-height: 103 of the 167 tracks of
+# overflow were vertical, in the array's middle band.
 set floorplan(broadcast_registers) {u_branch_metric.stage6_difference* u_branch_metric.stage6_metric*}
-set floorplan(broadcast_height) 127.0
+set floorplan(broadcast_height) 381.0
 set floorplan(broadcast_density) 0.30
-
-# The survivor macros of the rows read out toward the core edge, and their
-# read-data registers sit in the rows there. Two of survivor 2's strayed to
-# the far edge in the first pass, and its clock branch then drove 3 mm of
-# wire to a latest pin of 3.63 ns.
-set floorplan(edge_capture_registers) {
-  survivor 0 u_traceback.u_survivor_0.read_data*
-  survivor 1 u_traceback.u_survivor_1.read_data*
-  survivor 2 u_traceback.u_survivor_2.read_data*
-  survivor 3 u_traceback.u_survivor_3.read_data*
-}
 
 # Placement
 # Setup at placement, with ideal clocks, is also read with the skew that
@@ -46,6 +38,17 @@ set floorplan(edge_capture_registers) {
 set place(planned_skew) 0.45
 set place(repair_margin) 0.45
 set place(route_repair) 1
+
+# The survivor macros of the rows read out toward the core edge, where their
+# read-data registers go. Two of survivor 2's strayed to the far edge in the
+# first pass, and its clock branch then drove 3 mm of wire to a latest pin
+# of 3.63 ns.
+set place(edge_capture_registers) {
+  u_traceback.u_survivor_0.u_macro u_traceback.u_survivor_0.read_data*
+  u_traceback.u_survivor_1.u_macro u_traceback.u_survivor_1.read_data*
+  u_traceback.u_survivor_2.u_macro u_traceback.u_survivor_2.read_data*
+  u_traceback.u_survivor_3.u_macro u_traceback.u_survivor_3.read_data*
+}
 
 # The branch-metric spares sit beside the last stage's metric registers.
 set place(spare_groups) {
@@ -73,3 +76,11 @@ set cts(skew_groups) {
   branch_metric {u_branch_metric.stage3_*} {u_branch_metric.stage4_*}
   monitor {u_align_monitor.stage_1*} {u_align_monitor.stage_2*}
 }
+
+# Routing
+# Share of each layer's tracks that the global route keeps back, measured
+# as in the base on the detailed routes of the array: the speed grade's
+# first pass filled 66% of the met1 tracks, 90% of met2 and all of met3 and
+# met4 in the 99.9th percentile of gcells (off-track wires on the upper
+# layers), with no violation.
+set route(layer_adjustments) {met1 0.34 met2 0.10 met3 0.0 met4 0.0}

@@ -401,47 +401,6 @@ if {[info exists floorplan(broadcast_registers)]} {
     [llength $registers] $width [expr {$y1 - $y0}] [expr {$acs_x0 - $width}] $y0]
 }
 
-# Read-data registers at the core edge
-# A variant may fence the read-data registers of a row macro whose read port
-# faces the core edge in the rows between that edge and the macro's halo.
-# Registers that stray from there hang on the macro's clock branch all the
-# same and stretch it across the die.
-if {[info exists floorplan(edge_capture_registers)]} {
-  foreach {kind index pattern} $floorplan(edge_capture_registers) {
-    set macro [find_macro $kind $index]
-    lassign [macro_box $macro] x0 y0 x1 y1
-    if {$y0 - $core_y0 < $core_y1 - $y1} {
-      set strip_y0 $core_y0
-      set strip_y1 [expr {$core_y0 + floor(($y0 - $halo - $core_y0) / $row_height) * $row_height}]
-    } else {
-      set strip_y1 $core_y1
-      set strip_y0 [expr {$core_y1 - floor(($core_y1 - $y1 - $halo) / $row_height) * $row_height}]
-    }
-    if {$strip_y1 - $strip_y0 < $row_height} {
-      error "no rows between [$macro getName] and the core edge"
-    }
-    set registers {}
-    foreach inst [$block getInsts] {
-      if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-        lappend registers $inst
-      }
-    }
-    if {![llength $registers]} {
-      error "no registers match $pattern"
-    }
-    set name capture_${kind}_$index
-    set region [odb::dbRegion_create $block $name]
-    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $strip_y0] \
-      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $strip_y1]
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $registers {
-      $group addInst $inst
-    }
-    puts [format "Capture registers: %d of %s in %.1f x %.1f um at (%.1f, %.1f)" [llength $registers] \
-      [$macro getName] [expr {$x1 - $x0}] [expr {$strip_y1 - $strip_y0}] $x0 $strip_y0]
-  }
-}
-
 # Power grid
 source flow/pdn.tcl
 

@@ -81,6 +81,64 @@ foreach inst $units {
   $inst setPlacementStatus PLACED
 }
 
+# Read-data registers at the core edge
+# A variant may name row macros whose read port faces the core edge. Their
+# read-data registers belong in the rows between that edge and the macro's
+# halo, and one that the placer left elsewhere hangs on the macro's clock
+# branch all the same and stretches it across the die. Such a register is
+# moved there, under the macro, before the repairs. A fence would keep the
+# repair buffers of the read data out of those rows.
+if {[info exists place(edge_capture_registers)]} {
+  set core [$block getCoreArea]
+  set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set halo $floorplan(halo)
+  set moved 0
+  foreach {macro_name pattern} $place(edge_capture_registers) {
+    set macro [$block findInst $macro_name]
+    if {$macro eq "NULL"} {
+      error "no macro $macro_name"
+    }
+    set box [$macro getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+    set core_y0 [ord::dbu_to_microns [$core yMin]]
+    set core_y1 [ord::dbu_to_microns [$core yMax]]
+    if {$y0 - $core_y0 < $core_y1 - $y1} {
+      set strip_y0 $core_y0
+      set strip_y1 [expr {$y0 - $halo}]
+    } else {
+      set strip_y0 [expr {$y1 + $halo}]
+      set strip_y1 $core_y1
+    }
+    if {$strip_y1 - $strip_y0 < $row_height} {
+      error "no rows between $macro_name and the core edge"
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      incr count
+      lassign [$inst getLocation] x y
+      set x [ord::dbu_to_microns $x]
+      set y [ord::dbu_to_microns $y]
+      if {$x >= $x0 && $x <= $x1 && $y >= $strip_y0 && $y <= $strip_y1} {
+        continue
+      }
+      set x [expr {min(max($x, $x0), $x1 - 10.0)}]
+      set y [expr {($strip_y0 + $strip_y1) / 2.0}]
+      $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      incr moved
+    }
+    if {$count == 0} {
+      error "no registers match $pattern"
+    }
+  }
+  puts "Read-data registers moved under their macros: $moved"
+}
+
 # Scan chains
 source flow/scan_stitch.tcl
 
