@@ -63,6 +63,14 @@ set place(spare_groups) {
 # arms are dealt evenly over the fewest roots that carry them.
 set cts(root_split) even
 
+# Taps and level buffers drive less than in the base. The arms to the front
+# end run about 1.7 mm from the foot and hand their taps a slew of 0.67 ns,
+# and with the base's loads the latest register came to 3.60 ns against the
+# limit of 3.5 ns. With lighter taps and levels the tree grows in width, and
+# its 43 arms hang on three roots.
+set cts(tap_load) 0.150
+set cts(level_load) 0.160
+
 # Skew groups, as launch and capture registers. The limit is the skew that
 # the speed grade's timing budgets take, derated as sign-off reports it.
 # With the 5% derates it leaves about 0.18 ns between nominal arrivals near
