@@ -1046,6 +1046,44 @@ still longer than the 120 ns that the ring needs to take a result. The
 switch times are in "Erasures and the switch".
 
 
+Departures in the build
+-----------------------
+
+The RTL and the first full pass (run records ``synth-90-1`` and
+``pass-90-1``) changed these parts of the plan.
+
+- **Window result after the toggle.** The locked bench fixes two window
+  timings in core cycles: a configuration load on edge L meets the step that
+  entered on edge L - 12, and the status toggle flips 14 cycles after the
+  window's last step entered. The three added cycles would move both, and
+  the ``registers`` and ``sticky`` runs fail. The monitor's window count
+  therefore runs three cycles after ``acs_valid``, so the load and the
+  toggle keep their edges, and the sum takes each step's growth three cycles
+  later. The held result now changes two core cycles after the toggle
+  flips. The ring takes it on the second ring edge after the toggle has
+  passed ``u_status_sync``, at least 80 ns after the flip, and the status
+  bound of one core period has it settled about 46 ns before that. The
+  threshold is held from each window end. The constraints and sign-off's
+  crossing give this reason.
+- **Size.** Synthesis gives 71,464 cells (plan: about 62,900) and a scan
+  netlist of 661,238 um2 (+196,237 um2 over ``eco3``, plan +147,400). The
+  registered 4D sums are built apart from the minimum over b (+5,100 cells),
+  and the shorter period turns the ACS units' ripple adders into lookahead
+  logic (+4,000 cells). The outline follows the floorplan's rule from
+  790,000 um2: 2,817.96 x 1,768.00 um.
+- **Front end and columns.** The branch metric unit needs 560 um of the band
+  (plan: 490 um), so the columns are 131.9 um (plan: 137.3 um).
+- **Placement repair.** The repair keeps the planned skew of 0.45 ns in hand
+  and runs again on the global route's wires, which took 1.5 ns more on the
+  loop paths than the placement's estimate.
+- **Tree.** The third root comes from lighter taps and level buffers (150 and
+  160 fF), which the long arms to the front end needed to keep the latest
+  pin under 3.5 ns.
+- **Overflow.** The global route's layer adjustments were measured on the
+  speed grade's own detailed routes, as the plan says, and the broadcast
+  fence is three met3 bands tall. The overflow did not go to zero.
+
+
 Repository and build
 --------------------
 

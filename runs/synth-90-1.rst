@@ -7,8 +7,11 @@ macros. That is 21,862 standard cells more than eco3's 49,592 at 12.5 ns
 (``make eco3-synth``), where the size table of the speed grade plan (section
 "Size and floorplan") expected about 13,300 more, about 62,900 in all. The
 branch metric unit was the version whose SHA-256 is
-``3e17b87bd4e3d1afea83cf0b686c9e458850920f9242cc8847980d09a3fa696c``. It was
-still being finished, so its figures below can move.
+``3e17b87bd4e3d1afea83cf0b686c9e458850920f9242cc8847980d09a3fa696c``. The
+committed unit differs from it in two comment lines only, and synthesis gave
+the same netlist for both. The page flag of the ACS array, copied per
+butterfly group later (``pass-90-1``), brings synthesis to 71,761 cells
+(71,751 in sign-off's count).
 
 The flat synthesis keeps only the ACS unit's border, so we added a
 measurement synthesis that keeps the cells of every module apart
@@ -456,7 +459,7 @@ Not done
 No layout was built, so the factor of 1.187 from ``route-4`` at 12.5 ns is
 not measured for the speed grade, whose shorter period may take more repair.
 The outline was not replayed for 790,400 um2, and neither placement nor
-utilization was checked. The branch metric unit was not final. The split by
+utilization was checked here (see ``pass-90-1``). The split by
 register group shares logic evenly where cones meet, and the measurement
 run groups cells into modules by its own rule, so unit figures carry about
 1% of uncertainty in cells. We ran no strict-border synthesis, no timing by
