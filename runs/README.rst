@@ -281,10 +281,18 @@ typical-only SRAM views, so it is an estimate.
      - 0 (KLayout deck), LVS clean
      - layouts identical to release-3
    * - `synth-90-1 <synth-90-1.rst>`_
-     - synthesis of the speed grade at 11.111 ns, flat and with every module kept, beside eco3 at 12.5 and 11.111 ns, with a branch metric unit that was not final
+     - synthesis of the speed grade at 11.111 ns, flat and with every module kept, beside eco3 at 12.5 and 11.111 ns, with the branch metric unit before two comment lines changed (same netlist)
      - +0.10 (estimate)
      - 0 (estimate)
      - not timed
      - n/a
      - n/a
      - 71,464 cells, 0.611 mm2 of cells, 0.661 mm2 scan netlist, routed area 790,400 um2 (estimate)
+   * - `pass-90-1 <pass-90-1.rst>`_
+     - speed grade, five layouts from its synthesis and the sign-off of the last
+     - +0.55 (final, flow), +0.548 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 51 tracks on 49 edges after the repairs
+     - 0 (router), sign-off DRC 0; 4 SRAM antenna pins open
+     - 71,751 cells synthesized, 812,041 um2 routed, 45.0% of the free area
