@@ -455,17 +455,20 @@ the request and the plan. The reviewer worked the ACS loop stage by stage,
 the cells against the outline, a column's wires against its tracks, the
 latency, the port paths and the crossings. The plan was changed for every
 case that held, and where a case held only in part or not at all the fix
-column gives what the plan now states.
+column gives what the plan now states. The record column gives the result of
+each test or run once the speed grade was built (run records ``synth-90-1``
+and ``pass-90-1``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 9 28 25
+   :widths: 4 26 7 22 18 23
 
    * - #
      - Failing case
      - Severity
      - Fix
      - Test or run
+     - Record
    * - 37
      - The loop slack of +1.58 ns rests on a pair compare that ends 0.15 ns
        after the add. From the Liberty the carry-save compare takes about
@@ -481,6 +484,12 @@ column gives what the plan now states.
        repeaters), and 0.75 ns is one carry arc.
      - First synthesis of the ACS unit alone, ideal clocks, 144 fF input wire
        model and the skew added; first placed timing of the array.
+     - Unit alone (``make acs-unit-timing``): decision path +0.236 ns,
+       metric path -0.087 ns and pointer path -0.156 ns, so the check fails
+       on the unit's own registers (a listed miss). Array placed
+       (``pass-90-1``, run 5): +0.74 ns, every endpoint meets with 0.45 ns
+       of skew taken off.
+
    * - 38
      - The count of loop wires leaves out the column's inputs: with them a
        column needs 248 of 238 tracks, and the speed grade 272 of 251. The 48
@@ -495,6 +504,11 @@ column gives what the plan now states.
        80% in the south, in 137.3 um columns.
      - First global route edge by edge against ``route-8``, then the DRC count
        after detailed routing.
+     - Global route after the repairs (``pass-90-1``): 132 tracks in run 1,
+       49 edges and 51 tracks in run 5, against 5 in ``route-8``, most of it
+       vertical in the array's middle band. Detailed routing: 0 violations
+       in every run, sign-off DRC 0 markers (density not checked).
+
    * - 39
      - Balancing to 0.3 ns takes back only the skew above 0.3 ns. The branch
        metric's stage 2 to 3 group stays at -0.29 ns, and the monitor and
@@ -507,6 +521,14 @@ column gives what the plan now states.
        stage (+2.4 ns), the sum of the per-symbol minima as a prefix adder.
      - First clock tree: every endpoint of the three clock groups with its
        slack.
+     - Tree of run 5: every endpoint of the groups listed with its slack
+       (``reports/cts/skew_groups_slack.rpt``): ACS array 1,851 endpoints,
+       worst +0.92 ns; branch metric stage 3 to 4, 392, worst +1.07 ns;
+       monitor stage 1 to 2, 232, worst +2.77 ns. Residual derated skew
+       after the balance 0.546, 0.517 and 0.517 ns derated at the tree stage
+       (117, 25 and 12 leaves over 0.45 ns, 266 delay cells), a residual of
+       the fastest delay cell; no endpoint negative.
+
    * - 40
      - The new branch-metric stage moves the forcing one cycle later, so the
        switching step becomes L - 7T and the locked bench, which checks it
@@ -521,6 +543,11 @@ column gives what the plan now states.
      - Bench runs ``switch_write`` and ``switch_resets`` at 11.111 ns; the speed
        grade's bench: erased slots zero at ``bm_metric`` and
        ``bm_difference``, writes at 16 phases of the core clock.
+     - ``switch_write`` and ``switch_resets`` pass at 11.111 ns;
+       ``differences`` checks every erased slot zero at ``bm_metric`` and
+       ``bm_difference``; ``switch_phases`` meets step 2 at all 16 phases.
+       Each fails on ``ERASE_EN`` taken a cycle late.
+
    * - 41
      - Modules that are not rewritten come from the frozen base, so the ring
        node loses ``ERASE_EN`` and the sticky bit, and the symbol metric unit
@@ -532,6 +559,11 @@ column gives what the plan now states.
        ``eco3``'s copy by checksum.
      - The source step's checksum comparison; bench runs ``sticky`` and the
        switch runs at 11.111 ns; sign-off's equivalence.
+     - ``make burwell_vd_90-src`` compares 164 shared files with
+       ``shared.sha256`` and stops on one changed or missing file (seen on a
+       changed model file and a deleted case file). ``sticky`` and the
+       switch runs pass at 11.111 ns; sign-off equivalence passes (6 of 6).
+
    * - 42
      - The traceback reads one cycle later with 256 entries, so a read and a
        write may meet on one address, which the 1rw1r macro leaves
@@ -543,6 +575,11 @@ column gives what the plan now states.
        states both and adds an assertion.
      - Assertion ``a_read_clear`` in every bench run, the workload and ``gaps``
        included.
+     - ``a_read_clear`` holds in all twelve runs of ``eco3``'s bench and the
+       four of the speed grade's, on the RTL and, through sign-off, on the
+       netlists; it fails on a read of the slot being written (12,855 times
+       in ``workload``).
+
    * - 43
      - Moving the clip leaves stage 3 to 4 at +0.07 ns, and about -0.05 ns
        once the band grows. The stage that then holds the clip, the
@@ -553,6 +590,10 @@ column gives what the plan now states.
        band's 0.10 ns). The last stage is estimated at 5.2 of 11.111 ns, and
        the 80 flops are in the size table.
      - First placed timing of both groups.
+     - Unit alone (``make burwell_vd_90-branch-metric``): minimum over a
+       +1.58 ns, last stage +5.20 ns (5.91 of 11.111 ns). Placed (run 5): no
+       branch-metric endpoint fails with 0.45 ns of skew taken off.
+
    * - 44
      - The read margin of +2.95 ns rests on the typical 25 C view. The
        PDK's 100 C view gives read data 5.92 to 7.83 ns after the falling
@@ -564,6 +605,10 @@ column gives what the plan now states.
        plan says so and keeps the figure marked as an estimate.
      - Sign-off's read-path timing on the typical views, and our capture-margin
        check on the first routed layout.
+     - Sign-off's read-path timing on the typical views: setup +0.548 ns in
+       the functional mode (marked as estimates). Own capture-margin check
+       on run 5: every macro 0.225 ns or more.
+
    * - 45
      - 990.0 Mbit/s is exactly the limit, and a half period of 5.5555 ns
        rounded to 5.556 ns gives 989.92 Mbit/s.
@@ -573,6 +618,9 @@ column gives what the plan now states.
        11.112 ns clock in a short simulation) does not enter it. There is no
        margin: one bubble in the span would fail, and the plan says so.
      - Workload run at ``+period_ns=11.111``, ``FIGURE throughput_mbps``.
+     - Workload at 11.111 ns: ``FIGURE throughput_mbps 990.0``, latency 209
+       cycles; sign-off goals pass (990 Mbit/s, 209 cycles).
+
    * - 46
      - Insertion of 3.30 ns is not supported: a sixth level adds 0.3 to
        0.45 ns, balance cells move the mean that the ports refer to, and 5%
@@ -584,6 +632,10 @@ column gives what the plan now states.
        moves to about 3.1 ns, and the ports use the speed grade's own.
      - Own clock check on the first routed database: latest pin, mean, derated
        skew.
+     - Own clock check on run 5: latest pin 3.348 ns (limit 3.5 ns), sign-
+       off's mean clock arrival 2.857 ns; run 4 with the base's tap and
+       level loads reached 3.603 ns.
+
    * - 47
      - The four released DEFs are claimed unchanged byte for byte, while the
        shared flow learns a new settings file and a balance step, and
@@ -594,6 +646,10 @@ column gives what the plan now states.
        mismatch or a missing file.
      - ``make signoff``; the check failed on a scratch copy with a changed and
        with a missing DEF.
+     - ``make released-defs`` passed on the four DEFs rebuilt with the speed
+       grade's flow changes, and failed on a DEF with a byte appended and on
+       a missing DEF.
+
    * - 48
      - IR drop is not addressed, though the clock, the flops and the outline
        all change.
@@ -601,6 +657,9 @@ column gives what the plan now states.
      - Scaled from 0.39% (7.03 mV) of the release run: about 0.59% against 3%.
        Own supply feed points for the new outline.
      - Sign-off's static IR run with the activity of the 11.111 ns workload.
+     - Sign-off's static IR drop with the 11.111 ns workload's activity:
+       0.58% (10.46 mV) against 3%, the plan's estimate 0.59%.
+
    * - 49
      - 8 um2 a cell is too low (one compare is about 258 um2), the size
        table leaves out several parts, and the die grows by 65,618 um2 more
@@ -612,6 +671,12 @@ column gives what the plan now states.
        longer overlap as the gaps widen (about 71,000 um2).
      - First synthesis area, placed utilization against the area left by
        macros and halos.
+     - First synthesis (``synth-90-1``): 71,464 cells, scan netlist 661,238
+       um2 (+196,237 um2 over ``eco3`` against +147,400). Outline from
+       790,000 um2: 2,817.96 x 1,768.00 um. Placed and routed: utilization
+       45.0% (812,041 um2 on 1,806,287 um2 of rows) of the area left by
+       macros and halos (target 44%).
+
    * - 50
      - The limits appear to sit in the sign-off configuration, the base's
        shift budgets are given as 40% and 45% while the request says 45% and
@@ -624,6 +689,9 @@ column gives what the plan now states.
        +20.50 ns).
      - Sign-off's lock check; shift-mode port timing of the first sign-off
        run.
+     - Sign-off lock check passes; shift-mode setup +8.20 ns at the slow
+       corner with the 45% and 50% budgets.
+
    * - 51
      - The plan gives D a range of -15 to 15, while a 5-bit branch metric
        and a 6-bit port allow more, and the bench sweeps only the stated
@@ -632,3 +700,7 @@ column gives what the plan now states.
      - Held in part. The clip keeps D within -15 to 15. The bench now sweeps
        all 64 values of D with the metrics across the modulo-128 wrap.
      - The compare case of the speed grade's bench.
+     - The compare case sweeps all 64 values of D across the wrap and passes
+       (1,468,480 steps); it fails on D's sign flipped, the carry-in dropped
+       and D zero-extended.
+
