@@ -1,25 +1,5 @@
 # Synthesis of burwell_vd with gatesyn, every module kept, for cells and area by unit (see tools.mk)
-set build $::env(BUILD)
-set platform $::env(FLOW_HOME)/platforms/sky130hd
-set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
-set macros $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-
-set_thread_count $::env(THREADS)
-
-# Libraries as in synth.tcl
-read_liberty $cells/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-read_liberty [lsort [glob $build/lib/sky130_sram_*.lib]]
-read_lef $platform/lef/sky130_fd_sc_hd.tlef
-read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef [lsort [glob $macros/lef/sky130_sram_{1kbyte_1rw1r_32x256,2kbyte_1rw1r_32x512}_8.lef]]
-
-source flow/dont_use.tcl
-set_dont_use [concat $dont_use_cells $synthesis_dont_use_cells]
-
-# Registers as in synth.tcl
-set_design_rules -same_polarity
-set_register_policy keep
-set_keep_registers
+source tools/synth_setup.tcl
 
 # Every module keeps its cells apart, so that each unit can be counted. Logic
 # is still optimised across the borders as in synth.tcl, and the ACS unit

@@ -2,6 +2,7 @@
 
 # Synthesis, layout and equivalence
 SYNTHESIS = gatesyn tools/synth.tcl
+SYNTHESIS_SCRIPTS = tools/synth.tcl tools/synth_setup.tcl
 UNIT_SYNTHESIS = gatesyn tools/synth_unit.tcl
 # Synthesis with every module kept; the argument names the run record, and
 # a constraint that names nothing ends the run with exit 2.
