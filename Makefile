@@ -144,7 +144,7 @@ $(BUILD)/lef/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/%.lef
 
 # Synthesis
 synth: $(BUILD)/synth.v
-$(BUILD)/synth.inputs: $(RTL) tools/synth.tcl flow/dont_use.tcl $(CONSTRAINTS)/burwell_vd.func.sdc $(SRAM_LIBS) FORCE
+$(BUILD)/synth.inputs: $(RTL) $(SYNTHESIS_SCRIPTS) flow/dont_use.tcl $(CONSTRAINTS)/burwell_vd.func.sdc $(SRAM_LIBS) FORCE
 	$(call hash_inputs,$(RTL))
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	@test -n "$(RTL)" || { echo "synthesis: no RTL files"; exit 1; }

@@ -182,7 +182,7 @@ BRANCH_METRIC_RTL = rtl/bvd_clock_gate.sv $(SPEED_GRADE)/rtl/bvd_branch_metric.s
 
 $(SPEED_GRADE)-branch-metric: $(BRANCH_METRIC_BUILD)/timing.log
 
-$(BRANCH_METRIC_BUILD)/bvd_branch_metric.v: $(BRANCH_METRIC_RTL) tools/synth_unit.tcl flow/dont_use.tcl scripts/branch_metric_unit.sdc
+$(BRANCH_METRIC_BUILD)/bvd_branch_metric.v: $(BRANCH_METRIC_RTL) tools/synth_unit.tcl tools/synth_setup.tcl flow/dont_use.tcl scripts/branch_metric_unit.sdc
 	@mkdir -p $(@D)
 	BUILD=$(@D) UNIT_TOP=bvd_branch_metric UNIT_CONSTRAINTS=scripts/branch_metric_unit.sdc $(UNIT_SYNTHESIS) $(BRANCH_METRIC_RTL) \
 		> $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }

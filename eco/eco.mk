@@ -95,7 +95,7 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_lib_rule,$(revision))))
 
 # The stage hashes only the copy's RTL, so that a change of its documents or
 # tests does not synthesize again.
-$(ECO_ROOT)/%/synth.inputs: $(ECO_ROOT)/%/src.sha256 tools/synth.tcl flow/dont_use.tcl constraints/burwell_vd.func.sdc \
+$(ECO_ROOT)/%/synth.inputs: $(ECO_ROOT)/%/src.sha256 $(SYNTHESIS_SCRIPTS) flow/dont_use.tcl constraints/burwell_vd.func.sdc \
 		$$(addprefix $(ECO_ROOT)/$$*/lib/,$(notdir $(SRAM_LIBS))) FORCE
 	@mkdir -p $(@D)
 	@{ echo 'synth $* THREADS=$(THREADS)'; cat $(@D)/rtl.sha256; sha256sum $(filter-out FORCE $(@D)/src.sha256,$^); } | sha256sum > $@.new
