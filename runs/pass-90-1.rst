@@ -204,7 +204,9 @@ Every other check passed: lock, size, design, structure, grid, placement,
 parasitics, corners, crossings, macros, constrained, clocks, exceptions,
 sdc, routing, rtl and power. The run wrote the speed grade's figures into
 ``runs/signoff.csv`` for the record check of later runs. The antenna item
-went into ``signoff/pending`` after this run.
+went into ``signoff/pending`` after this run (key
+``burwell_vd_90:antenna``), and ``signoff run ... --only antenna`` on the
+same layout then ended ``open: antenna``.
 
 .. list-table:: Sign-off figures of run 5
    :header-rows: 1
@@ -249,5 +251,6 @@ Open
 - The ACS unit's own timing check (``make acs-unit-timing``) still fails on
   its metric and pointer paths in the unit-alone model (-0.087 and
   -0.156 ns); the placed array meets.
-- Not run: the hand-off views of the speed grade (``make burwell_vd_90-views``)
-  and a second detailed-route measurement of the layer adjustments.
+- Not run: a second detailed-route measurement of the layer adjustments.
+  The hand-off views were built (``make burwell_vd_90-views``) but not
+  checked against a top level.

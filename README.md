@@ -53,7 +53,8 @@ check in both modes, run 5 of `pass-90-1`, commit c07fa73): **SIGNOFF FAIL**,
 28 checks passed and one failed, `antenna`: four SRAM input pins break the
 met4 side-area rule (ratios 6,000 to 6,500 against 400), which the router's
 own antenna check does not see on the same views. It is listed in
-`signoff/pending` and is open for closure.
+`signoff/pending` (`burwell_vd_90:antenna`), and a run of that check alone on
+the same layout now ends with it open; it is for the closure job.
 
 | Target (speed grade), from run 5 of `pass-90-1` | Limit | burwell_vd_90 |
 | --- | --- | --- |
@@ -84,8 +85,9 @@ seen to fail on a hand-made mutant. Also open for the speed grade: the ACS
 unit's own timing check (`make acs-unit-timing`) misses on its metric and
 pointer paths in the unit-alone model (-0.087 and -0.156 ns) while the
 placed array meets, the skew groups keep a residual of up to 0.546 ns over
-the planned 0.45 ns (every endpoint meets by 0.9 ns or more), and its
-hand-off views were not built.
+the planned 0.45 ns (every endpoint meets by 0.9 ns or more).
+`make burwell_vd_90-views` builds its hand-off views in
+`build/burwell_vd_90/views/`.
 
 ## Release 1.2.1
 
