@@ -296,3 +296,11 @@ typical-only SRAM views, so it is an estimate.
      - 51 tracks on 49 edges after the repairs
      - 0 (router), sign-off DRC 0; 4 SRAM antenna pins open
      - 71,751 cells synthesized, 812,041 um2 routed, 45.0% of the free area
+   * - `released-defs-1 <released-defs-1.rst>`_
+     - the four released revisions rebuilt from a clean checkout with the speed grade's flow
+     - as released
+     - as released
+     - as released
+     - as released
+     - as released
+     - final DEFs byte for byte those of release-3
