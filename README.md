@@ -183,8 +183,8 @@ for byte those of release 1.2 and of the project's build (`route-8`,
 Later commits add the speed grade, give the shared layout scripts its steps
 (each read only when its settings name it), and merge the bench recipes and
 the DEF route readers. The four released DEFs rebuilt with those scripts
-are byte for byte the released ones (`make released-defs` on the build of
-commit c07fa73), so the figures stand.
+are byte for byte the released ones (`released-defs-1`: a clean checkout
+of 3b382bf, brought to e48bcdf), so the figures stand.
 
 | Target (specification), all from `release-4` | Limit | base | eco1 | eco2 | eco3 |
 | --- | --- | --- | --- | --- | --- |
