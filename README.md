@@ -10,8 +10,8 @@ configuration and status.
 
 A 90 MHz speed grade, `burwell_vd_90`, runs the same decoder (with the
 erasure switch) at 990 Mbit/s. It has RTL of its own and is laid out from
-its own synthesis; its RTL is frozen and its first full pass is signed off
-with open items (below).
+its own synthesis; its RTL is frozen, and its first full pass went through
+the whole sign-off with items still open (below).
 
 ![Routed layout](doc/images/burwell_vd_layout.png)
 
@@ -87,7 +87,11 @@ pointer paths in the unit-alone model (-0.087 and -0.156 ns) while the
 placed array meets, the skew groups keep a residual of up to 0.546 ns over
 the planned 0.45 ns (every endpoint meets by 0.9 ns or more).
 `make burwell_vd_90-views` builds its hand-off views in
-`build/burwell_vd_90/views/`.
+`build/burwell_vd_90/views/`. `make signoff` now checks the released
+DEFs and then signs off the speed grade after the released revisions; it was
+not run as a whole for this state, only its parts (`released-defs-1`, the
+speed grade's sign-off above, and the released sign-offs of `release-4`,
+whose layouts are unchanged).
 
 ## Release 1.2.1
 
