@@ -133,8 +133,8 @@ ACS_UNIT_TOP ?= bvd_acs_unit
 REPEATER ?= buf_6
 EXTRA_ROOT_LOAD ?= 0
 
-.PHONY: acs-unit-timing
-acs-unit-timing:
+.PHONY: burwell_vd_90-acs-unit-timing
+burwell_vd_90-acs-unit-timing:
 	@mkdir -p $(ACS_UNIT_BUILD)
 	BUILD=$(ACS_UNIT_BUILD) UNIT_TOP=$(ACS_UNIT_TOP) UNIT_CONSTRAINTS=scripts/acs_unit.sdc \
 		$(UNIT_SYNTHESIS) $(ACS_UNIT_SOURCE) > $(ACS_UNIT_BUILD)/$(ACS_UNIT_TOP).log 2>&1 \

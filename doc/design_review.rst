@@ -484,7 +484,7 @@ and ``pass-90-1``).
        repeaters), and 0.75 ns is one carry arc.
      - First synthesis of the ACS unit alone, ideal clocks, 144 fF input wire
        model and the skew added; first placed timing of the array.
-     - Unit alone (``make acs-unit-timing``): decision path +0.236 ns,
+     - Unit alone (``make burwell_vd_90-acs-unit-timing``): decision path +0.236 ns,
        metric path -0.087 ns and pointer path -0.156 ns, so the check fails
        on the unit's own registers (a listed miss). Array placed
        (``pass-90-1``, run 5): +0.74 ns, every endpoint meets with 0.45 ns

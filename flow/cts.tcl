@@ -512,6 +512,28 @@ proc covering_delay {lag room} {
   return $best
 }
 
+# Every endpoint of the skew groups, once the tree is repaired
+proc report_skew_groups {file_name} {
+  global cts
+  if {![info exists cts(skew_groups)]} {
+    return
+  }
+  set slack_report [open $file_name w]
+  foreach {name launch capture} $cts(skew_groups) {
+    set from [concat {*}[dict values [group_leaves $launch]]]
+    set to [get_cells -of_objects [concat {*}[dict values [group_leaves $capture]]]]
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay max -from $from -to $to -sort_by_slack -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    puts [format "Skew group %s: worst setup slack %.3f ns" $name $worst]
+    with_output_to_variable text {report_checks -path_delay max -from $from -to $to -sort_by_slack \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -format end}
+    puts $slack_report "Skew group $name\n$text"
+  }
+  close $slack_report
+}
+
 if {[info exists cts(skew_groups)]} {
   set skew_report [open $reports/skew_groups.rpt w]
   set balanced 0
@@ -699,22 +721,6 @@ report_tns
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew cap fanout} > $reports/hold.rpt
 
-# Every endpoint of the skew groups
-if {[info exists cts(skew_groups)]} {
-  set slack_report [open $reports/skew_groups_slack.rpt w]
-  foreach {name launch capture} $cts(skew_groups) {
-    set from [concat {*}[dict values [group_leaves $launch]]]
-    set to [get_cells -of_objects [concat {*}[dict values [group_leaves $capture]]]]
-    set worst 1e30
-    foreach path [find_timing_paths -path_delay max -from $from -to $to -sort_by_slack -group_path_count 1] {
-      set worst [expr {min($worst, [get_property $path slack])}]
-    }
-    puts [format "Skew group %s: worst setup slack %.3f ns" $name $worst]
-    with_output_to_variable text {report_checks -path_delay max -from $from -to $to -sort_by_slack \
-      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -format end}
-    puts $slack_report "Skew group $name\n$text"
-  }
-  close $slack_report
-}
+report_skew_groups $reports/skew_groups_slack.rpt
 write_db $::env(BUILD)/cts.odb
 write_def $::env(BUILD)/cts.def

@@ -51,11 +51,6 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[7]}]
 set_output_delay {*}$ring -max 25.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0 $ring_outputs
 
-set_input_delay {*}$core -max 22.5 [get_ports rst_n]
-set_input_delay {*}$core -min 0.0 [get_ports rst_n]
-set_input_delay {*}$ring -max 22.5 [get_ports ring_rst_n]
-set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
-set resets [get_ports {rst_n ring_rst_n}]
 # Resets
 set_input_delay {*}$core -max 22.5 [get_ports rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_n]

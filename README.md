@@ -82,7 +82,7 @@ own bench adds four runs: the new ACS unit against the released one over
 erasure switch at 16 phases of the ring against the core clock, and the
 traceback start against the model at every page end of `gaps`. Each was
 seen to fail on a hand-made mutant. Also open for the speed grade: the ACS
-unit's own timing check (`make acs-unit-timing`) misses on its metric and
+unit's own timing check (`make burwell_vd_90-acs-unit-timing`) misses on its metric and
 pointer paths in the unit-alone model (-0.087 and -0.156 ns) while the
 placed array meets, the skew groups keep a residual of up to 0.546 ns over
 the planned 0.45 ns (every endpoint meets by 0.9 ns or more).
