@@ -10,7 +10,7 @@ SG_MODULES = bvd_acs_unit bvd_acs_array bvd_branch_metric bvd_align_monitor bvd_
 SG_OWN_FILES = $(addprefix $(SPEED_GRADE)/rtl/,$(addsuffix .sv,$(SG_MODULES))) \
 	$(addprefix $(SPEED_GRADE)/constraints/burwell_vd.,func.sdc shift.sdc) \
 	$(addprefix $(SPEED_GRADE)/,design.json shared.sha256 check_design.py tb/released_unit.py tb/bvd_acs_unit_released.sv \
-	tb/start_expect.py tb/start_expect.hex)
+	tb/start_expect.py tb/start_expect.hex tb/start_input.hex tb/switch_expect.py tb/switch_expect.hex tb/switch_input.hex)
 
 .PHONY: $(addprefix $(SPEED_GRADE)-,src shared diff bench synth floorplan place cts route final check equiv early floorplan-check \
 	power-sources views checks ci-signoff own-bench) $(SPEED_GRADE)
@@ -38,6 +38,7 @@ $(SG_BUILD)/src.sha256: $(SG_BUILD)/src.inputs
 	cd $(SG_SRC) && sha256sum --quiet -c $(abspath $(SPEED_GRADE)/shared.sha256) \
 		|| { echo "$(SPEED_GRADE): eco3's copy differs from the files that the speed grade shares"; exit 1; }
 	$(PYTHON) $(SPEED_GRADE)/tb/start_expect.py --check --source $(SG_SRC)
+	$(PYTHON) $(SPEED_GRADE)/tb/switch_expect.py --check --source $(SG_SRC)
 	$(PYTHON) $(SPEED_GRADE)/check_design.py $(ECO_ROOT)/eco3/src/design.json $(SG_SRC)/design.json
 	$(PYTHON) eco/design_json.py $(SG_SRC) --out $(SG_BUILD)/design.json
 	cd $(SG_SRC) && find . -type f | sort | xargs sha256sum > ../src.sha256.new
@@ -107,6 +108,7 @@ $(SPEED_GRADE)-own-bench: $(SG_BUILD)/own_bench.done
 $(SG_BUILD)/own_bench.inputs: $(SG_BUILD)/src.sha256 $(SG_CONFIG) $(wildcard $(SPEED_GRADE)/tb/*) FORCE
 	$(call hash_inputs,own_bench)
 
+$(SG_BUILD)/own_bench.done: THREADS = 1
 $(SG_BUILD)/own_bench.done: $(SG_BUILD)/own_bench.inputs
 	@mkdir -p $(@D)/own_bench
 	@period=$$($(PYTHON) -c 'import json; print(json.load(open("$(SG_SRC)/design.json"))["clocks"][0]["period_ns"])'); \
@@ -114,7 +116,7 @@ $(SG_BUILD)/own_bench.done: $(SG_BUILD)/own_bench.inputs
 	$(SG_EXTRA) plusargs > $(@D)/own_bench/runs.txt; \
 	while read -r plusargs; do \
 		log=$(@D)/own_bench/$$(echo $$plusargs | cut -d ' ' -f 1 | tr -d '+' | tr -c 'a-z0-9_\n' '_').log; \
-		$(SIMULATOR) --top $$($(SG_EXTRA) top) $$($(SG_EXTRA) files) $(SG_SRC)/tb/models/*.v $(SG_RTL) $(SIMULATOR_CELLS) \
+		$(SIMULATOR) $(SIMULATOR_THREADS) --top $$($(SG_EXTRA) top) $$($(SG_EXTRA) files) $(SG_SRC)/tb/models/*.v $(SG_RTL) $(SIMULATOR_CELLS) \
 			$$plusargs +period_ns=$$period > $$log 2>&1 \
 			&& grep -v '$(SIMULATOR_NOTES)' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log \
 			&& echo "PASS $$plusargs +period_ns=$$period" \

@@ -772,14 +772,23 @@ speed grade's traceback takes its read address from ``acs_slot`` delayed by
 two cycles (16 flops), with the same page and offset rule. A read then
 follows the write of its entry by 67 to 193 cycles and precedes the next
 write by 63 to 189 cycles. The decision register's write path and the page
-rule stay. An assertion in the traceback holds the distance on every cycle:
+rule stay. An assertion in the traceback holds the distance while the count
+runs:
 
 .. code-block:: text
 
    a_read_clear: (read_address - acs_slot) mod 256 lies in 63 to 189
 
 It fails for a read of the address being written in the same cycle
-(distance 0) or in the next one (distance 255), on any input.
+(distance 0) or in the next one (distance 255), on any input. After a
+reset the count holds 0 for a few cycles, where the distance is 191 and then
+190, so the assertion waits until the delayed count moves and leaves those
+cycles (twelve in the own bench's runs) unchecked. The speed grade's own
+bench therefore binds a check into the traceback that holds every cycle from
+the reset on. An entry read must not be written again within 63 cycles,
+which the count shows in the hold as in running, because it advances by at
+most one a cycle. It must also have been written at least 67 cycles earlier,
+or not at all since the reset, in which case its tag is clear.
 
 
 Latency
@@ -1195,16 +1204,22 @@ What it lacks goes into ``burwell_vd_90/tb/burwell_vd_90_tb.sv``:
   they must equal those of the same symbols not erased.
 - The switching step across the core edges: ``WINDOW`` writes with the data
   byte at 16 phases of E against the core clock, the switching step checked
-  against t + 6T at or after the load edge.
+  against t + 6T at or after the load edge. The case has input of its own,
+  with bursts drawn so that a switch at the step before, at or after the
+  planned one gives three different word sequences, and the bench names the
+  step that the words around each burst show.
 - The monitor's five stages: ``start_state`` and ``start_page`` against the
-  model at every page end of the ``gaps`` input, through the two extra
-  cycles.
+  model at every page end of the ``gaps`` input and of twelve added pages,
+  through the two extra cycles. The added pages end in five to eight valid
+  steps of random points, so that the start differs at offsets 62, 63 and 64
+  and a start taken a slot early or late is seen.
 
 The speed grade's ACS unit keeps the released assertions and adds one that
 ``upper_wins`` equals the modulo compare of the two candidates on every valid
 step, so every bench run checks the precomputed decision. The traceback
 carries ``a_read_clear`` (see "Survivor memory schedule"), which every run
-hits, the no-bubble workload and the ``gaps`` input included. The scan shift
+hits, the no-bubble workload and the ``gaps`` input included, and the own
+bench's check of the same distance from the reset on. The scan shift
 and four-state benches run on its netlist with its own chain lengths.
 
 Each estimate here has its check:

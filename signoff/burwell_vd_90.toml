@@ -96,7 +96,9 @@ reason = "The ring holds the erasure switch with the window code, and the core l
 # Own bench of the speed grade
 [[extra_bench]]
 top = "burwell_vd_90_tb"
-files = ["burwell_vd_90/tb/burwell_vd_90_tb.sv", "burwell_vd_90/tb/acs_compare_case.sv", "burwell_vd_90/tb/bvd_acs_unit_released.sv",
-    "burwell_vd_90/tb/difference_case.sv", "burwell_vd_90/tb/switch_phases_case.sv", "burwell_vd_90/tb/start_case.sv"]
+files = ["burwell_vd_90/tb/read_clear_check.sv", "burwell_vd_90/tb/burwell_vd_90_tb.sv", "burwell_vd_90/tb/acs_compare_case.sv", "burwell_vd_90/tb/bvd_acs_unit_released.sv",
+    "burwell_vd_90/tb/difference_case.sv", "burwell_vd_90/tb/switch_phases_case.sv", "burwell_vd_90/tb/start_case.sv",
+    "burwell_vd_90/tb/window_result_case.sv"]
 plusargs = ["+test=acs_compare +cases=build/burwell_vd_90/src/tests/cases/", "+test=differences +cases=build/burwell_vd_90/src/tests/cases/",
-    "+test=switch_phases +cases=build/burwell_vd_90/src/tests/cases/", "+test=start +cases=build/burwell_vd_90/src/tests/cases/"]
+    "+test=switch_phases +cases=build/burwell_vd_90/src/tests/cases/", "+test=start +cases=build/burwell_vd_90/src/tests/cases/",
+    "+test=window_result +cases=build/burwell_vd_90/src/tests/cases/"]

@@ -3,7 +3,7 @@
 
 module burwell_vd_90_tb;
 
-  localparam int CaseCount = 4;
+  localparam int CaseCount = 5;
   localparam real RingHalfPeriod = 20.0;
   localparam real Skew = 1.0;
 
@@ -23,18 +23,26 @@ module burwell_vd_90_tb;
   logic [7:0] ring_out_data;
   logic [7:0] scan_out;
 
+  // The window case drives the ports in its own runs.
+  bit window_selected = $test$plusargs("test=window_result");
+  logic window_in_valid;
+  logic [39:0] window_in_data;
+  logic window_in_erase;
+  logic window_ring_in_valid;
+  logic [7:0] window_ring_in_data;
+
   burwell_vd dut (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(in_valid),
-    .in_data(in_data),
-    .in_erase(in_erase),
+    .in_valid(window_selected ? window_in_valid : in_valid),
+    .in_data(window_selected ? window_in_data : in_data),
+    .in_erase(window_selected ? window_in_erase : in_erase),
     .out_valid(out_valid),
     .out_data(out_data),
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),
-    .ring_in_valid(ring_in_valid),
-    .ring_in_data(ring_in_data),
+    .ring_in_valid(window_selected ? window_ring_in_valid : ring_in_valid),
+    .ring_in_data(window_selected ? window_ring_in_data : ring_in_data),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .test_mode(1'b0),
@@ -61,16 +69,18 @@ module burwell_vd_90_tb;
   end
 
   // The ring clock starts at an offset that no core edge shares. The switch
-  // case may stretch one low phase to put a later ring edge at an exact time.
+  // and window cases may stretch one low phase to put a later ring edge at an
+  // exact time.
   int ring_stretch_ps;
+  int window_stretch_ps;
 
   initial begin
     ring_clk = 1'b0;
     #7.3;
     forever begin
       #(RingHalfPeriod) ring_clk = ~ring_clk;
-      if (!ring_clk && ring_stretch_ps > 0)
-        #(ring_stretch_ps / 1000.0);
+      if (!ring_clk && ring_stretch_ps + window_stretch_ps > 0)
+        #((ring_stretch_ps + window_stretch_ps) / 1000.0);
     end
   end
 
@@ -127,15 +137,32 @@ module burwell_vd_90_tb;
     .errors(errors[3])
   );
 
+  window_result_case u_window_result (
+    .clk(clk),
+    .done(done[4]),
+    .errors(errors[4]),
+    .ring_clk(ring_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
+    .in_valid(window_in_valid),
+    .in_data(window_in_data),
+    .in_erase(window_in_erase),
+    .ring_in_valid(window_ring_in_valid),
+    .ring_in_data(window_ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .ring_stretch_ps(window_stretch_ps)
+  );
+
   // Verdict
   string test_name;
-  string known [CaseCount] = '{"acs_compare", "differences", "switch_phases", "start"};
+  string known [CaseCount] = '{"acs_compare", "differences", "switch_phases", "start", "window_result"};
   int total_errors;
 
   function automatic int error_sum();
     int sum;
 
-    sum = 0;
+    sum = read_clear::errors;
     foreach (errors[i])
       sum += errors[i];
     return sum;

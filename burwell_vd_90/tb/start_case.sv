@@ -121,30 +121,40 @@ module start_case (
     .status_toggle (status_toggle)
   );
 
-  // Gaps input and the expected starts, one per page end
+  // Gaps input, the added pages from the next page boundary on, and the
+  // expected starts, one per page end
   logic [43:0] case_input [MaxSlots];
+  logic [43:0] added_input [MaxSlots];
   logic [31:0] case_params [8];
   logic [8:0]  expected [MaxPages];
   int case_slots;
+  int added_first;
+  int added;
+  int total_slots;
   int pages;
 
   task automatic load_files();
     string folder;
+    string input_file;
     string expect_file;
 
     folder = "tests/cases/";
     void'($value$plusargs("cases=%s", folder));
     folder = {folder, "gaps/"};
+    input_file = "burwell_vd_90/tb/start_input.hex";
+    void'($value$plusargs("start_input=%s", input_file));
     expect_file = "burwell_vd_90/tb/start_expect.hex";
     void'($value$plusargs("start_expect=%s", expect_file));
     foreach (case_input[i]) case_input[i] = '1;
+    foreach (added_input[i]) added_input[i] = '1;
     foreach (case_params[i]) case_params[i] = '1;
     foreach (expected[i]) expected[i] = '1;
     $readmemh({folder, "params.hex"}, case_params);
     $readmemh({folder, "input.hex"}, case_input);
+    $readmemh(input_file, added_input);
     $readmemh(expect_file, expected);
     case_slots = case_params[0];
-    if (case_params[0] === '1 || case_slots < 1 || case_slots >= MaxSlots) begin
+    if (case_params[0] === '1 || case_slots < 1 || case_slots >= MaxSlots / 2) begin
       fail($sformatf("%sparams.hex missing or out of range", folder));
       case_slots = 0;
     end
@@ -153,14 +163,31 @@ module start_case (
         fail($sformatf("%sinput.hex: line %0d missing", folder, i));
     if (case_input[case_slots] !== '1)
       fail($sformatf("%sinput.hex: more than %0d lines", folder, case_slots));
+
+    // added pages
+    added = 0;
+    while (added < MaxSlots / 2 && added_input[added] !== '1) begin
+      if ($isunknown(added_input[added]) || added_input[added][43:41] != 3'b000)
+        fail($sformatf("%s: line %0d malformed", input_file, added + 2));
+      added++;
+    end
+    if (added == 0 || added % 64 != 0)
+      fail($sformatf("%s: %0d lines, not whole pages", input_file, added));
+    added_first = (case_slots + 63) / 64 * 64;
+    for (int i = case_slots; i < added_first; i++)
+      case_input[i] = '0;
+    for (int i = 0; i < added; i++)
+      case_input[added_first + i] = added_input[i];
+    total_slots = added_first + added;
+
     pages = 0;
     while (pages < MaxPages && expected[pages] !== '1) begin
       if ($isunknown(expected[pages]) || expected[pages][8])
         fail($sformatf("%s: line %0d malformed", expect_file, pages + 2));
       pages++;
     end
-    if (pages == 0 || pages * 64 > case_slots + 63)
-      fail($sformatf("%s: %0d page ends for %0d slots", expect_file, pages, case_slots));
+    if (pages == 0 || pages * 64 > total_slots + 64)
+      fail($sformatf("%s: %0d page ends for %0d slots", expect_file, pages, total_slots));
   endtask
 
   // Starts as they leave the monitor. The traceback takes one at offset 4 of
@@ -201,7 +228,7 @@ module start_case (
     for (int k = 0; k < pages * 64 + Latency + 8; k++) begin
       @(negedge clk);
       input_slot = 8'(k);
-      if (k < case_slots && k < pages * 64) begin
+      if (k < total_slots && k < pages * 64) begin
         input_valid = case_input[k][40];
         input_erase = case_input[k][41];
         input_data = case_input[k][39:0];
@@ -214,7 +241,8 @@ module start_case (
     repeat (16) @(negedge clk);
     if (starts_seen != pages)
       fail($sformatf("%0d starts for %0d page ends", starts_seen, pages));
-    $display("start: %0d page ends of the gaps input checked, %0d errors", starts_seen, errors);
+    $display("start: %0d page ends checked, the gaps input and %0d added pages, %0d errors", starts_seen, added / 64,
+             errors);
     done = 1'b1;
   end
 

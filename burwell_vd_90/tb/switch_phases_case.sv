@@ -25,6 +25,8 @@ module switch_phases_case (
   localparam int Phases = 16;
   localparam int BurstLength = 4;
   localparam int SwitchStep = 2;
+  localparam int Span = 40;
+  localparam logic [3:0] WindowCode = 4'd2;
   localparam int LoadDelay = 6;
   localparam logic [5:0] NodeAddress = 6'h15;
   localparam logic [7:0] RegWindow = 8'h01;
@@ -55,50 +57,58 @@ module switch_phases_case (
   endtask
 
   // Case files
+  // Each line of the expected words holds the word for a switch at step 3,
+  // step 2 and step 1 of the burst whose span holds the slot.
   logic [43:0] case_input [MaxSlots];
-  logic [11:0] case_expect [MaxSlots];
-  logic [31:0] case_params [8];
+  logic [35:0] case_expect [MaxSlots];
   int case_slots;
   int case_valid;
-  logic [3:0] window_code;
   int bursts [$];
 
-  task automatic load_case();
-    string folder;
+  function automatic logic [11:0] step_word(int index, int step);
+    return case_expect[index][12*(step-1) +: 12];
+  endfunction
 
-    folder = "tests/cases/";
-    void'($value$plusargs("cases=%s", folder));
-    folder = {folder, "erasure_switch/"};
+  task automatic load_case();
+    string input_file;
+    string expect_file;
+    int expect_lines;
+
+    input_file = "burwell_vd_90/tb/switch_input.hex";
+    void'($value$plusargs("switch_input=%s", input_file));
+    expect_file = "burwell_vd_90/tb/switch_expect.hex";
+    void'($value$plusargs("switch_expect=%s", expect_file));
     foreach (case_input[i]) case_input[i] = '1;
     foreach (case_expect[i]) case_expect[i] = '1;
-    foreach (case_params[i]) case_params[i] = '1;
-    $readmemh({folder, "params.hex"}, case_params);
-    $readmemh({folder, "input.hex"}, case_input);
-    $readmemh({folder, "expect.hex"}, case_expect);
-    case_slots = case_params[0];
-    case_valid = case_params[1];
-    window_code = case_params[3][3:0];
-    if (case_params[0] === '1 || case_slots < 1 || case_slots >= MaxSlots || case_valid > case_slots) begin
-      fail($sformatf("%sparams.hex missing or out of range", folder));
+    $readmemh(input_file, case_input);
+    $readmemh(expect_file, case_expect);
+    case_slots = 0;
+    while (case_slots < MaxSlots - 1 && case_input[case_slots] !== '1) begin
+      if (case_input[case_slots][43] !== 1'b0 || $isunknown(case_input[case_slots]))
+        fail($sformatf("%s: line %0d malformed", input_file, case_slots + 2));
+      case_slots++;
+    end
+    expect_lines = 0;
+    while (expect_lines < MaxSlots - 1 && case_expect[expect_lines] !== '1) begin
+      if ($isunknown(case_expect[expect_lines]) || step_word(expect_lines, 1)[11] || step_word(expect_lines, 2)[11]
+          || step_word(expect_lines, 3)[11])
+        fail($sformatf("%s: line %0d malformed", expect_file, expect_lines + 2));
+      expect_lines++;
+    end
+    case_valid = 0;
+    for (int i = 0; i < case_slots; i++)
+      case_valid += case_input[i][40];
+    if (case_slots == 0 || expect_lines != case_valid) begin
+      fail($sformatf("%s: %0d words for the %0d valid slots of %s", expect_file, expect_lines, case_valid, input_file));
       return;
     end
-    for (int i = 0; i < case_slots; i++)
-      if (case_input[i][43] !== 1'b0 || $isunknown(case_input[i]))
-        fail($sformatf("%sinput.hex: line %0d missing", folder, i));
-    if (case_input[case_slots] !== '1)
-      fail($sformatf("%sinput.hex: more than %0d lines", folder, case_slots));
-    for (int i = 0; i < case_valid; i++)
-      if (case_expect[i][11] !== 1'b0 || $isunknown(case_expect[i]))
-        fail($sformatf("%sexpect.hex: line %0d missing", folder, i));
-    if (case_expect[case_valid] !== '1)
-      fail($sformatf("%sexpect.hex: more than %0d lines", folder, case_valid));
 
     // bursts of erased valid steps
     for (int i = 0; i < case_slots; i++)
       if (case_input[i][41:40] == 2'b11 && (i == 0 || case_input[i - 1][41:40] != 2'b11))
         bursts.push_back(i);
     if (bursts.size() != Phases)
-      fail($sformatf("erasure_switch has %0d bursts, expected %0d", bursts.size(), Phases));
+      fail($sformatf("%s has %0d bursts, expected %0d", input_file, bursts.size(), Phases));
     // Bit 42 marks an erased step made for ERASE_EN at 0.
     foreach (bursts[r]) begin
       bit made_for_switch;
@@ -183,6 +193,7 @@ module switch_phases_case (
   // Decoded words, sampled half a cycle after the edge that launches them
   int words_seen = 0;
   int word_misses [$];
+  logic [10:0] words_out [MaxSlots];
 
   always @(negedge clk) begin
     if (selected && rst_n === 1'b1) begin
@@ -191,10 +202,13 @@ module switch_phases_case (
       end else if (out_valid) begin
         if (words_seen >= case_valid) begin
           fail($sformatf("word %0d out, the case has %0d", words_seen, case_valid));
-        end else if (out_data !== case_expect[words_seen][10:0]) begin
-          word_misses.push_back(words_seen);
-          fail($sformatf("word %0d (slot %0d): out_data %03h, expected %03h", words_seen,
-                         word_line[words_seen], out_data, case_expect[words_seen][10:0]));
+        end else begin
+          words_out[words_seen] = out_data;
+          if (out_data !== step_word(words_seen, SwitchStep)[10:0]) begin
+            word_misses.push_back(words_seen);
+            fail($sformatf("word %0d (slot %0d): out_data %03h, expected %03h", words_seen,
+                           word_line[words_seen], out_data, step_word(words_seen, SwitchStep)[10:0]));
+          end
         end
         words_seen++;
       end
@@ -276,7 +290,7 @@ module switch_phases_case (
   task automatic switch_write(real data_edge, bit value, output real data_seen);
     logic [7:0] written;
 
-    written = {3'b000, value, window_code};
+    written = {3'b000, value, WindowCode};
     ring_sent.delete();
     ring_frame(1'b1, RegWindow, written);
     ring_frame(1'b0, RegWindow, 8'h00);
@@ -295,8 +309,8 @@ module switch_phases_case (
   endtask
 
   // Writes, one per burst
-  // The erasure_switch words tell a switch at the third step of a burst from
-  // one a step earlier or later. Each write is planned so that the core loads
+  // The words around a burst differ for a switch at its second, third and
+  // fourth step (steps 1 to 3). Each write is planned so that the core loads
   // on the sixth edge after the third step's, with E, the ring edge that
   // takes the data byte, at phase (r + 1/2) / 16 of the core clock.
   real data_edges [Phases];
@@ -357,18 +371,35 @@ module switch_phases_case (
       fail($sformatf("burst %0d: the load on edge %0d meets step %0d, not step %0d", r, load_edge, met, SwitchStep));
   endtask
 
-  // Words that differ, by the burst they follow
+  // The step that the words around each burst show
   task automatic judge_words();
     int misses;
+    int shown;
+    bit same;
+    string steps;
 
+    steps = "";
     foreach (bursts[r]) begin
       misses = 0;
       foreach (word_misses[i])
-        if (word_line[word_misses[i]] >= bursts[r] - 40 && word_line[word_misses[i]] < bursts[r] + 40)
+        if (word_line[word_misses[i]] >= bursts[r] - Span && word_line[word_misses[i]] < bursts[r] + Span)
           misses++;
-      if (misses > 0)
-        fail($sformatf("burst %0d: %0d words around it differ from a switch at step %0d", r, misses, SwitchStep));
+      shown = -1;
+      for (int step = 1; step <= 3; step++) begin
+        same = 1;
+        for (int i = 0; i < words_seen; i++)
+          if (word_line[i] >= bursts[r] - Span && word_line[i] < bursts[r] + Span)
+            same &= words_out[i] === step_word(i, step)[10:0];
+        if (same)
+          shown = step;
+      end
+      if (shown < 0)
+        fail($sformatf("burst %0d: %0d words around it differ, as from no switch at steps 1 to 3", r, misses));
+      else if (shown != SwitchStep)
+        fail($sformatf("burst %0d: %0d words around it differ, as from a switch at step %0d", r, misses, shown));
+      steps = {steps, shown < 0 ? " none" : $sformatf(" %0d", shown)};
     end
+    $display("switch_phases: switch step by the words around bursts 0 to %0d:%s", bursts.size() - 1, steps);
   endtask
 
   bit lines_started = 0;
