@@ -1,11 +1,10 @@
 # Layout settings of burwell_vd_90 that differ from flow/config.tcl
 
 # Outline
-# Sized for the routed area that the first synthesis gives by the base's
-# rule (run record synth-90-1): the base's 542,029 um2 of route-4, plus 1.187
-# times the 207,744 um2 that the speed grade adds to the scan netlist, plus
-# the clock balance cells.
-set floorplan(routed_area) 790000
+# Sized for the routed cell area of the frozen netlist, every cell but fill,
+# as the first full pass laid it out (pass-90-1, run 5), at the base's
+# utilization of 44%.
+set floorplan(routed_area) 812041
 
 # Front end and columns
 # The branch metric unit grew by about 100,000 um2 against 66,000 um2 in the
@@ -56,6 +55,12 @@ set place(spare_groups) {
   monitor {u_align_monitor.*} {sky130_fd_sc_hd__sdfrtp_1 4 sky130_fd_sc_hd__nand2_2 4 sky130_fd_sc_hd__nor2_2 4 sky130_fd_sc_hd__xor2_2 2 sky130_fd_sc_hd__mux2_2 2 sky130_fd_sc_hd__inv_2 4}
   ring_node {u_ring_node.*} {sky130_fd_sc_hd__sdfrtp_1 6 sky130_fd_sc_hd__nand2_2 6 sky130_fd_sc_hd__nor2_2 6 sky130_fd_sc_hd__xor2_2 4 sky130_fd_sc_hd__and2_2 4 sky130_fd_sc_hd__mux2_2 4 sky130_fd_sc_hd__inv_2 6}
 }
+
+# SRAM input buffers
+# Every SRAM input but the clocks gets a buffer across the halo from its pin
+# (run record pass-90-2). A buf_4 drives the stub and the pin's 6.9 fF with
+# 0.89 um2 of diffusion behind the stub.
+set place(sram_input_buffer) sky130_fd_sc_hd__buf_4
 
 # Clock tree
 # The wider die and the new branch-metric stage are expected to add arms

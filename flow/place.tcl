@@ -222,6 +222,66 @@ foreach {group pattern cells} $place(spare_groups) {
 global_connect
 puts "Spare cells: $spare_cells"
 
+# SRAM input buffers
+# The SRAM inputs are bare gates on met3 and met4 pins, and where a long
+# route from a distant driver reaches one, sign-off's antenna check may find
+# no diffusion behind it while the router's check does, so the router's
+# repair never acts. A variant may therefore give every SRAM input but the
+# clocks a buffer in the nearest row across the halo from its pin. The long
+# route then ends at a cell input that both checks judge alike, and only a
+# stub from a strong driver reaches the macro. The buffers and stubs are
+# kept out of every later repair.
+if {[info exists place(sram_input_buffer)]} {
+  set buffer_master [$db findMaster $place(sram_input_buffer)]
+  set buffer_width [ord::dbu_to_microns [$buffer_master getWidth]]
+  set buffer_height [ord::dbu_to_microns [$buffer_master getHeight]]
+  set halo $floorplan(halo)
+  set core [$block getCoreArea]
+  set core_x0 [ord::dbu_to_microns [$core xMin]]
+  set core_y0 [ord::dbu_to_microns [$core yMin]]
+  set core_x1 [expr {[ord::dbu_to_microns [$core xMax]] - $buffer_width}]
+  set core_y1 [expr {[ord::dbu_to_microns [$core yMax]] - $buffer_height}]
+  set sram_buffers 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin_name [[$iterm getMTerm] getName]
+      set pin [get_pins [$inst getName]/$pin_name]
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+
+      # Across the halo from the nearest macro edge
+      set pin_box [$iterm getBBox]
+      set x [expr {[ord::dbu_to_microns [expr {[$pin_box xMin] + [$pin_box xMax]}]] / 2}]
+      set y [expr {[ord::dbu_to_microns [expr {[$pin_box yMin] + [$pin_box yMax]}]] / 2}]
+      set edges [list [list [expr {$y - $y0}] $x [expr {$y0 - $halo - $buffer_height}]] \
+        [list [expr {$y1 - $y}] $x [expr {$y1 + $halo}]] \
+        [list [expr {$x - $x0}] [expr {$x0 - $halo - $buffer_width}] $y] \
+        [list [expr {$x1 - $x}] [expr {$x1 + $halo}] $y]]
+      lassign [lindex [lsort -real -index 0 $edges] 0] distance buffer_x buffer_y
+      set buffer_x [expr {min(max($buffer_x, $core_x0), $core_x1)}]
+      set buffer_y [expr {min(max($buffer_y, $core_y0), $core_y1)}]
+      set buffer [insert_buffer -buffer_cell $place(sram_input_buffer) -load_pins $pin \
+        -location [list $buffer_x $buffer_y] -buffer_name sram_input -net_name sram_input]
+      set_dont_touch $buffer
+      set_dont_touch [get_nets -of_objects $pin]
+      incr sram_buffers
+    }
+  }
+  puts "SRAM input buffers: $sram_buffers"
+}
+
 # Repair and legalization
 estimate_parasitics -placement
 repair_design
