@@ -91,6 +91,11 @@ $(SPEED_GRADE): $(SG_BUILD)/src.sha256
 $(SPEED_GRADE)-views: $(SG_BUILD)/src.sha256
 	$(SG_MAKE) own-views
 
+# make views writes the speed grade's views with those of the released revisions.
+ifndef ECO
+views: $(SPEED_GRADE)-views
+endif
+
 $(SPEED_GRADE)-checks: $(SG_BUILD)/src.sha256
 	$(SG_MAKE) own-checks
 
