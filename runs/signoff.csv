@@ -61,16 +61,16 @@ burwell_vd-eco3,timed_endpoints,27170
 burwell_vd-eco3,wire_length_um,3.85885e+06
 burwell_vd_90,bench_latency_cycles,209
 burwell_vd_90,bench_throughput_mbps,990
-burwell_vd_90,cell_area_um2,781444
-burwell_vd_90,core_area_um2,4.93371e+06
-burwell_vd_90,die_area_um2,4.98215e+06
-burwell_vd_90,excepted_endpoints,3852
+burwell_vd_90,cell_area_um2,782823
+burwell_vd_90,core_area_um2,4.98423e+06
+burwell_vd_90,die_area_um2,5.03293e+06
+burwell_vd_90,excepted_endpoints,3850
 burwell_vd_90,exceptions,16
-burwell_vd_90,hold_slack_ns,0.081404
+burwell_vd_90,hold_slack_ns,0.102214
 burwell_vd_90,max_delays_ns,61.111
 burwell_vd_90,period_ns,11.111
-burwell_vd_90,power_mw,295.13
-burwell_vd_90,setup_slack_ns,0.548166
+burwell_vd_90,power_mw,296.835
+burwell_vd_90,setup_slack_ns,0.540496
 burwell_vd_90,synth_cells,71751
-burwell_vd_90,timed_endpoints,39094
-burwell_vd_90,wire_length_um,6.10624e+06
+burwell_vd_90,timed_endpoints,38941
+burwell_vd_90,wire_length_um,6.13766e+06
