@@ -1213,6 +1213,12 @@ What it lacks goes into ``burwell_vd_90/tb/burwell_vd_90_tb.sv``:
   through the two extra cycles. The added pages end in five to eight valid
   steps of random points, so that the start differs at offsets 62, 63 and 64
   and a start taken a slot early or late is seen.
+- The window result's order against the ring: after each status toggle a
+  ring master reads ``RESULTS``, ``STATUS`` and the growth bytes with the
+  first ring edge after the toggle at 16 phases of the ring period, over 64
+  windows of growth that never repeats from one window to the next, and
+  checks growth, flag, count and sticky bit each time. A result that lags
+  the flip by more than 80 ns is seen.
 
 The speed grade's ACS unit keeps the released assertions and adds one that
 ``upper_wins`` equals the modulo compare of the two candidates on every valid
