@@ -304,3 +304,11 @@ typical-only SRAM views, so it is an estimate.
      - as released
      - as released
      - final DEFs byte for byte those of release-3
+   * - `pass-90-2 <pass-90-2.rst>`_
+     - speed grade closed: SRAM inputs buffered, outline at 44%, three global-route attempts, sign-off of the closing layout
+     - +0.54 (final, flow), +0.540 (sign-off)
+     - 0
+     - +0.102 (sign-off)
+     - 82 tracks on 65 edges after the repairs (attempts: 140, 373)
+     - 0 (router), sign-off DRC 0, no antenna violation
+     - 71,751 cells synthesized, 813,831 um2 routed, 43.9% of the free area, die 5,032,927 um2
