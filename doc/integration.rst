@@ -26,6 +26,11 @@ sign-off. The clock arrivals, timing-model arcs, abstracts and scan chains of
 layout of ``eco3`` is built on ``eco2-2``, and its figures come from
 ``eco3-1``.
 
+A fifth revision, the 90 MHz speed grade ``burwell_vd_90``, is ``eco3`` on
+an 11.111 ns core clock with a layout of its own. Its outline, pin
+positions and straps differ from the other four, and "90 MHz speed grade"
+at the end of these notes gives what changes for the chip.
+
 .. figure-source: signoff-3
 
 The base passes sign-off. ``signoff-3`` gives SIGNOFF PASS, and its checks
@@ -816,3 +821,761 @@ registers, and 28 nets are routed again. The layers up to li1 are therefore
 those of ``eco2-2``, which we also compared in the GDS around every changed
 pin contact. The contacts from li1 to met1 (mcon) do change, with 22 removed
 and 29 added on the rerouted nets, as do met1 to met4 and their vias.
+
+
+90 MHz speed grade
+------------------
+
+.. figure-source: pass-90-2, eco3-1
+
+``burwell_vd_90`` is ``eco3`` on a 90 MHz core clock. ``clk`` runs at
+11.111 ns, the 360 Msym/s channel rate divided by four, and ``ring_clk``
+stays at 40 ns, asynchronous to it. The block decodes exactly as ``eco3``
+does and keeps its ports, register map and pin edges, so the sections above
+hold for it unless this section says otherwise. Unlike the three changes it
+is laid out from its own synthesis, with its own outline, so its pin
+positions, supply straps, clock arrivals and views are its own. The
+figures below come from the closing layout of ``pass-90-2`` and from the
+sign-off run of that layout, which passes every check that applies (29
+checks pass and five have nothing to judge). Its global route leaves 82
+tracks over the adjusted capacity on 65 gcell edges before detailed
+routing, which then routes with no violation, and this stands in
+``signoff/pending`` beside the base's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``eco3``
+     - Speed grade
+   * - Core clock ``clk``
+     - 12.5 ns
+     - 11.111 ns
+   * - Ring clock ``ring_clk``
+     - 40 ns
+     - 40 ns
+   * - Throughput, one 4D symbol a cycle
+     - 880 Mbit/s
+     - 990 Mbit/s
+   * - Latency, ``in_valid`` to ``out_valid``
+     - 206 cycles
+     - 209 cycles
+   * - Die
+     - 2,629.82 x 1,648.32 um, 4,334,785 um2
+     - 2,833.60 x 1,776.16 um, 5,032,927 um2
+   * - Supply straps on met5
+     - 60 a net
+     - 65 a net
+
+The three added cycles of latency are one register stage in the branch
+metric unit and two in the monitor's tree. Sign-off's workload run in
+``pass-90-2`` measures 990 Mbit/s and 209 cycles at 11.111 ns, against
+limits of 990 Mbit/s and 290 cycles, and the die stays within the speed
+grade's goal of 5,071,000 um2.
+
+Outline and pins of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. figure-source: pass-90-2, eco3-1
+
+The outline keeps the ratio of 1.60:1 and the macro arrangement of
+``eco3``. The ten macros stand in the same rows, in the same order and with
+the same orientations, spread over the larger die. Every pin stays on its
+edge and layer with the same box, 0.8 by 0.3 um on met3 at the west and
+east edges and 0.14 by 0.485 um on met2 at the north and south edges. The
+floorplan places the pins in the same spans as before (the band on the west
+and east edges, the gap between SV0 and SV1 on the north edge and the gap
+between SV2 and SV3 on the south edge) and orders them anew within each
+span. The pin order therefore differs from that of ``eco3`` on every edge.
+On the north edge, for example, ``clk`` is the westernmost pin in ``eco3``
+(x = 1,324.57 um) and the easternmost in the speed grade
+(x = 1,386.21 um). The chip must take the pin positions from the speed
+grade's own abstract. We read the spans below from the final DEF of the
+closing layout, because the speed grade's views were not built for these
+notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span in ``eco3`` (um)
+     - Span in the speed grade (um)
+   * - West
+     - met3
+     - ``in_valid``, ``in_data[39:0]``, ``in_erase`` (42)
+     - y = 463.95 to 951.13
+     - y = 544.19 to 1,253.05
+   * - East
+     - met3
+     - ``out_valid``, ``out_data[10:0]`` (12)
+     - y = 579.55 to 1,087.13
+     - y = 1,206.51 to 1,240.81
+   * - North
+     - met2
+     - clock, reset and ring pins (22)
+     - x = 1,324.50 to 1,343.96
+     - x = 1,366.82 to 1,386.28
+   * - South
+     - met2
+     - test pins (18)
+     - x = 1,285.86 to 1,343.96
+     - x = 1,366.82 to 1,466.32
+
+The met5 straps keep their width of 3.2 um and their pitch of 27.2 um and
+cross the whole outline. There are 65 VPWR straps (y = 25.84 um plus
+multiples of 27.2 um, up to 1,766.64 um) and 65 VGND straps (y = 12.24 um
+plus multiples of 27.2 um, up to 1,753.04 um). The chip grid must join each
+of them at both ends, at x = 0 and at x = 2,833.60 um.
+
+Switch, configuration and status timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window logic keeps the edges of ``eco3`` in core cycles. A configuration
+load meets the step that entered 12 cycles before it, the status toggle
+flips 14 cycles after a window's last step entered, and a load on core edge
+L reaches every erased step from L - 6T on. In nanoseconds the erasure
+switch follows the rule of "Erasure switch (``eco3``)" at a core period of
+11.111 ns. With E the rising edge of ``ring_clk`` that ends the data byte of
+a ``WINDOW`` write, the configuration toggle flips at E + 40 ns, and the core
+loads on its third edge after that:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``eco3``
+     - Speed grade
+   * - Core loads the write
+     - E + 65 to E + 90 ns
+     - E + 62.2 to E + 84.4 ns
+   * - An erased step keeps the old ``ERASE_EN`` if it enters
+     - at E - 10 ns or earlier
+     - at E - 4.45 ns or earlier
+   * - An erased step takes the new ``ERASE_EN`` if it enters
+     - at E + 15 ns or later
+     - at E + 17.8 ns or later
+   * - Steps in between, which may take either value
+     - two at most
+     - two at most
+   * - Core's copy is 0 after a ring reset released at R
+     - by R + 90 ns
+     - by R + 84.4 ns
+   * - Erased steps decode as the base after that reset
+     - from R + 15 ns
+     - from R + 17.8 ns
+   * - Window result (growth and flag) updated
+     - one core cycle before the status toggle
+     - two core cycles after the status toggle
+
+.. figure-source: pass-90-2
+
+The sign-off run of ``pass-90-2`` ran the ``switch_write`` and
+``switch_resets`` runs of ``eco3``'s testbench at 11.111 ns on the RTL and on
+the synthesized and routed netlists. It also ran the speed grade's own
+``switch_phases`` case, which writes ``WINDOW`` at 16 phases of the ring
+edge against the core clock and tells the switching step apart from the
+steps before and after it (16 writes, 1,420 words checked, no error).
+
+The window result is the one change of order at the boundary. In ``eco3``
+the core updates the growth and the flag a cycle before it flips the status
+toggle. In the speed grade the toggle keeps its edge, but the growth of the
+window's last step reaches the sum three cycles later, so the held result
+changes two core cycles (22.2 ns) after the flip. The ring side works as in
+``eco3``. It takes the result on the second ring edge after the toggle has
+passed ``u_ring_node.u_status_sync``, at least 80 ns after the flip. The
+constraints bound the paths from ``clk`` into the synchronizer and into the
+result registers of the ring node (``result_growth``, ``result_flag``,
+``flagged_count`` and ``status_sticky``) to one core period, with no hold
+check, so the result has settled about 46 ns before the ring takes it. The
+shortest window (16 steps, 178 ns) is still longer than the 120 ns that the
+ring needs to take a result, so no result is lost.
+
+.. figure-source: pass-90-2
+
+The ``window_result`` case of the speed grade's own testbench
+(``burwell_vd_90/tb/window_result_case.sv``) checks this order. After each
+of 64 windows it reads ``STATUS``, the growth and ``RESULTS`` over the ring,
+with the ring edge after the toggle at 16 phases of the ring period, so that
+the ring takes the result 81.25 to 118.75 ns after the flip. Every window's
+growth differs from the one before it, so a stale result shows, and four
+rounds at different thresholds give runs of flagged windows, so the sticky
+bit is set and cleared again. In ``pass-90-2`` the case ran on the RTL in sign-off's
+coverage build at 11.111 ns and found no error at any phase.
+
+Port timing of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade's constraints are those of ``eco3`` with the core period
+changed. The functional port budgets stay in nanoseconds, so the table in
+"Port timing" holds as it is, with the same driver
+(``sky130_fd_sc_hd__buf_4``), the same 20 fF loads and the same
+uncertainties (0.4 ns for setup on ``clk``, 1.0 ns on ``ring_clk`` and 50 ps
+for hold on both). In scan shift both clocks still run at 50 ns, and the
+budgets take the share of the period that the functional budgets take of
+the core period. These figures differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - ``eco3``
+     - Speed grade
+   * - ``clk`` period, functional mode
+     - 12.5 ns
+     - 11.111 ns
+   * - Bound of ``rst_n`` and ``ring_rst_n``, functional mode
+     - 12.5 ns
+     - 11.111 ns
+   * - Bound of the configuration and status crossings, both modes
+     - 12.5 ns
+     - 11.111 ns
+   * - Input delay in scan shift
+     - 20 ns (40%)
+     - 22.5 ns (45%)
+   * - Output delay in scan shift
+     - 22.5 ns (45%)
+     - 25 ns (50%)
+
+Both SDC files refer the port delays to a register near the mean arrival of
+each tree, which the sign-off helper ``at_mean_arrival`` picks on the
+layout. Sign-off times each corner in a session of its own, so the register
+is chosen for each corner. In ``pass-90-2`` these were the registers and the
+mean arrivals of the trees:
+
+.. figure-source: pass-90-2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` reference
+     - ``clk`` mean (ns)
+     - ``ring_clk`` reference
+     - ``ring_clk`` mean (ns)
+   * - slow
+     - ``u_traceback.g_reorder_group[1].steps[5][0]``
+     - 2.870
+     - ``u_ring_node.register_address[4]``
+     - 1.616
+   * - typical
+     - ``u_branch_metric.stage2_sum[1503]``
+     - 1.580
+     - ``u_ring_node.threshold[0]``
+     - 0.892
+   * - fast
+     - ``u_acs_array.g_state[22].u_unit.metric[6]``
+     - 1.029
+     - ``u_ring_node.register_address[5]``
+     - 0.579
+
+The SDC views carry the register that their own session picks. They were
+not built for these notes, so that register is not given here.
+
+.. figure-source: pass-90-2
+
+In ``pass-90-2`` every port budget is met in both modes at the three
+corners. The smallest margins of each group are these, for setup at the
+slow corner and for hold at the fast one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Setup margin (ns)
+     - Hold margin (ns)
+   * - ``in_valid``, ``in_data``, ``in_erase``
+     - functional
+     - 3.207 (``in_erase``)
+     - 0.133 (``in_data[0]``)
+   * - ``out_valid``, ``out_data``
+     - functional
+     - 3.934 (``out_data[6]``)
+     - 0.289 (``out_data[7]``)
+   * - ``ring_in_valid``, ``ring_in_data``
+     - functional
+     - 17.345 (``ring_in_valid``)
+     - 0.168 (``ring_in_valid``)
+   * - ``ring_out_valid``, ``ring_out_data``
+     - functional
+     - 20.311 (``ring_out_data[7]``)
+     - 0.193 (``ring_out_valid``)
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - functional
+     - 2.584 (``scan_in[2]``)
+     - 0.131 (``scan_in[3]``)
+   * - ``scan_out``
+     - functional
+     - 2.289 (``scan_out[0]``)
+     - 0.287 (``scan_out[4]``)
+   * - ``rst_n``, ``ring_rst_n`` (bound of 11.111 ns)
+     - functional
+     - 1.098 (``rst_n``)
+     - not checked
+   * - Every input
+     - scan shift
+     - 20.845 (``ring_in_valid``)
+     - 0.131 (``scan_in[3]``)
+   * - Every output
+     - scan shift
+     - 20.815 (``scan_out[7]``)
+     - 0.193 (``ring_out_valid``)
+
+The port registers of each clock lie within the skew that sign-off allows
+around the tree's mean arrival, with the largest spread at the slow corner:
+
+.. figure-source: pass-90-2, eco3-1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Mean arrival, slow corner (ns)
+     - Largest distance from the mean (ns)
+     - Allowed, functional and shift mode (ns)
+   * - ``clk``
+     - 68
+     - 2.870
+     - 0.365 (``input_erase``)
+     - 0.5 and 1.5
+   * - ``ring_clk``
+     - 70
+     - 1.616
+     - 0.106 (``u_ring_node.ring_out_valid``)
+     - 1.2 and 1.5
+
+The spread is larger than in ``eco3`` (0.255 ns on ``clk`` and 0.092 ns on
+``ring_clk`` in ``eco3-1``), and at the typical and fast corners it is
+0.174 and 0.102 ns on ``clk``.
+
+Hand-off views of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make burwell_vd_90-views`` writes the speed grade's views into
+``build/burwell_vd_90/views`` from its final database and its own
+constraints, and ``make views`` writes them together with those of the four
+released revisions. The top is ``burwell_vd`` in every revision, so the
+files have the same names as the released views and must be kept apart by
+folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``burwell_vd.gds``, a copy of the final GDS that sign-off judged
+   * - Abstract
+     - ``burwell_vd.lef``
+   * - Netlist
+     - ``burwell_vd.v``
+   * - Timing models
+     - ``burwell_vd_slow.lib``, ``burwell_vd_typical.lib``,
+       ``burwell_vd_fast.lib``
+   * - Parasitics
+     - ``burwell_vd_slow.spef``, ``burwell_vd_typical.spef``,
+       ``burwell_vd_fast.spef``
+   * - Constraints
+     - ``burwell_vd_func.sdc`` (functional mode), ``burwell_vd_shift.sdc``
+       (scan shift)
+
+Each timing model is written in a session of its own, which reads the cell
+Liberty of its corner alone, with the typical SRAM views, and the SPEF that
+OpenRCX extracts from the final DEF for that corner. With several corners loaded, a model would take the slow
+clock-to-output at the fast corner too, which hides hold at the next level.
+The typical session also writes the netlist, the abstract and the functional
+SDC, and the shift SDC comes from a session of its own with no timing
+model. Each session leaves its log in the same folder.
+
+Power by unit and kind
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. figure-source: route-8, pass-90-2
+
+Most of the block's power on the workload goes to the SRAM macros and to the
+units of the trellis. In the base, 116.4 mW of the 212.2 mW are the ten
+macros, and 80 mW of that is the 8 mW a macro that the specification assumes
+on top of the macros' own views. The standard cells take 95.8 mW, of which
+50.5 mW is logic, 24.0 mW registers and 21.3 mW the clock tree. By unit, the
+traceback (73.5 mW) and the parallel-transition delay (52.6 mW) are mostly
+their macros. The branch metric unit (35.2 mW) and the ACS array (34.7 mW)
+come next, every other unit takes less than 5 mW, and the top of the clock
+tree, which serves several units, takes 7.9 mW.
+
+The speed grade takes 296.8 mW, 84.6 mW (40%) more than the base. The
+macros' own views grow with the clock, from 36.4 to 40.9 mW, and the assumed
+80 mW stay. The standard cells grow from 95.8 to 175.9 mW, a factor of 1.125
+from the clock and 1.63 from the larger netlist, which holds 88,804 cells
+without fill and taps against 57,098 in the base. Of the growth, 66 mW lie
+in the branch metric unit (75.8 mW), with its extra register stage and the
+branch-metric differences that it forms for the ACS compare, and in the ACS
+array (60.4 mW). The clock tree grows from 21.3 to 37.6 mW.
+
+.. list-table:: Power by kind, workload, typical corner
+   :header-rows: 1
+
+   * - Kind
+     - base (mW)
+     - Share
+     - burwell_vd_90 (mW)
+     - Share
+   * - Clock tree
+     - 21.31
+     - 10.0%
+     - 37.62
+     - 12.7%
+   * - Registers
+     - 24.04
+     - 11.3%
+     - 40.09
+     - 13.5%
+   * - Logic
+     - 50.46
+     - 23.8%
+     - 98.20
+     - 33.1%
+   * - Macros
+     - 116.39
+     - 54.8%
+     - 120.93
+     - 40.7%
+   * - Of which assumed, 8 mW a macro
+     - 80.00
+     - 37.7%
+     - 80.00
+     - 27.0%
+   * - Total
+     - 212.21
+     - 100.0%
+     - 296.84
+     - 100.0%
+
+The figures come from sign-off's power check of each final layout. It
+simulates the bench's workload run on the final netlist at the signed-off
+period (12.5 ns in the base, 11.111 ns in the speed grade), takes the
+parasitics that it extracts from the final DEF, and reports the power of
+every instance at the typical corner (tt, 1.80 V, 25 C) in
+``power/instances.tsv``. ``scripts/power_split.py`` sums those figures and
+adds the assumed 8 mW for each macro, as sign-off does, so nothing is
+recomputed. Its totals equal sign-off's ``power_mw`` to the microwatt, and
+its four kinds equal sign-off's own clock, sequential, combinational and
+macro figures. The clock tree is every cell that a clock net drives on the
+way from the clock ports to the register and macro clock pins, clock gates
+included (1,197 cells in the base and 2,156 in the speed grade, the same
+cells as sign-off's clock group).
+
+The split gives each instance to a top-level unit. Registers, macros, clock
+gates and the logic of the ACS units keep their unit's prefix in the flat
+netlist. Any other cell (synthesized logic, repair buffers, SRAM input
+buffers) is followed forward from its output, breadth-first, to the first
+instances that carry a unit's prefix, and takes the unit of most of them. A
+cell that reaches none forward, such as an output port buffer, is followed
+backward in the same way. Logic between two units therefore counts with the
+unit whose registers capture its result. A clock buffer goes to the unit
+that it clocks when every register, macro and gate below it belongs to that
+unit, and to the shared row otherwise. Connectivity places 49.1 mW of the
+base's instance power and 106.3 mW of the speed grade's. The nine cells
+left unattributed are a tie cell and eight buffers without a load, at no
+measurable power.
+
+.. list-table:: Power by unit, base
+   :header-rows: 1
+
+   * - Unit
+     - Logic (mW)
+     - Registers (mW)
+     - Macros (mW)
+     - Clock (mW)
+     - Total (mW)
+     - Share
+   * - ``u_traceback``
+     - 2.29
+     - 2.12
+     - 66.58
+     - 2.52
+     - 73.51
+     - 34.6%
+   * - ``u_pt_delay``
+     - 1.19
+     - 0.70
+     - 49.81
+     - 0.88
+     - 52.59
+     - 24.8%
+   * - ``u_branch_metric``
+     - 16.64
+     - 12.28
+     -
+     - 6.23
+     - 35.16
+     - 16.6%
+   * - ``u_acs_array``
+     - 26.98
+     - 5.13
+     -
+     - 2.55
+     - 34.66
+     - 16.3%
+   * - ``u_align_monitor``
+     - 2.20
+     - 1.39
+     -
+     - 0.69
+     - 4.28
+     - 2.0%
+   * - ``u_symbol_metric``
+     - 0.52
+     - 1.74
+     -
+     - 0.37
+     - 2.63
+     - 1.2%
+   * - ``u_output``
+     - 0.53
+     - 0.15
+     -
+     - 0.05
+     - 0.73
+     - 0.3%
+   * - ``u_ring_node``
+     - 0.02
+     - 0.16
+     -
+     - 0.10
+     - 0.28
+     - 0.1%
+   * - ``u_core_reset_sync``
+     - 0.00
+     - 0.01
+     -
+     -
+     - 0.01
+     - 0.0%
+   * - ``u_ring_reset_sync``
+     - 0.00
+     - 0.00
+     -
+     - 0.00
+     - 0.01
+     - 0.0%
+   * - Top level
+     - 0.07
+     - 0.29
+     -
+     - 0.01
+     - 0.37
+     - 0.2%
+   * - Spare cells
+     - 0.00
+     - 0.08
+     -
+     - 0.04
+     - 0.11
+     - 0.1%
+   * - Clock tree, shared
+     - 0.00
+     -
+     -
+     - 7.86
+     - 7.86
+     - 3.7%
+   * - No signal pins (taps, fill)
+     - 0.00
+     -
+     -
+     -
+     - 0.00
+     - 0.0%
+   * - Unattributed
+     - 0.00
+     -
+     -
+     -
+     - 0.00
+     - 0.0%
+   * - Total
+     - 50.46
+     - 24.04
+     - 116.39
+     - 21.31
+     - 212.21
+     - 100.0%
+
+
+.. list-table:: Power by unit, burwell_vd_90
+   :header-rows: 1
+
+   * - Unit
+     - Logic (mW)
+     - Registers (mW)
+     - Macros (mW)
+     - Clock (mW)
+     - Total (mW)
+     - Share
+   * - ``u_traceback``
+     - 4.19
+     - 2.50
+     - 68.90
+     - 3.09
+     - 78.67
+     - 26.5%
+   * - ``u_branch_metric``
+     - 37.32
+     - 23.81
+     -
+     - 14.69
+     - 75.83
+     - 25.5%
+   * - ``u_acs_array``
+     - 50.28
+     - 6.33
+     -
+     - 3.76
+     - 60.37
+     - 20.3%
+   * - ``u_pt_delay``
+     - 1.28
+     - 0.80
+     - 52.03
+     - 0.89
+     - 55.01
+     - 18.5%
+   * - ``u_align_monitor``
+     - 3.77
+     - 4.03
+     -
+     - 1.45
+     - 9.25
+     - 3.1%
+   * - ``u_symbol_metric``
+     - 0.57
+     - 1.76
+     -
+     - 0.55
+     - 2.88
+     - 1.0%
+   * - ``u_output``
+     - 0.66
+     - 0.17
+     -
+     - 0.23
+     - 1.05
+     - 0.4%
+   * - ``u_ring_node``
+     - 0.03
+     - 0.17
+     -
+     - 0.10
+     - 0.29
+     - 0.1%
+   * - ``u_ring_reset_sync``
+     - 0.00
+     - 0.00
+     -
+     - 0.01
+     - 0.01
+     - 0.0%
+   * - ``u_core_reset_sync``
+     - 0.00
+     - 0.01
+     -
+     -
+     - 0.01
+     - 0.0%
+   * - Top level
+     - 0.10
+     - 0.43
+     -
+     - 0.04
+     - 0.57
+     - 0.2%
+   * - Spare cells
+     - 0.00
+     - 0.09
+     -
+     - 0.02
+     - 0.10
+     - 0.0%
+   * - Clock tree, shared
+     - 0.00
+     -
+     -
+     - 12.79
+     - 12.79
+     - 4.3%
+   * - No signal pins (taps, fill)
+     - 0.00
+     -
+     -
+     -
+     - 0.00
+     - 0.0%
+   * - Unattributed
+     - 0.00
+     -
+     -
+     -
+     - 0.00
+     - 0.0%
+   * - Total
+     - 98.20
+     - 40.09
+     - 120.93
+     - 37.62
+     - 296.84
+     - 100.0%
+
+What the split does not show:
+
+- Glitches. The workload is simulated without cell delays, so sign-off
+  counts no glitch power. The deep adder and compare logic of the branch
+  metric unit and the ACS array would gain most from it.
+- The macros' real power. Their figures rest on the typical-only views and
+  on the 8 mW a macro that the specification assumes, which does not grow
+  with the clock, so every macro figure and each total is an estimate.
+- The clock power at the registers. The internal power of a register's or
+  macro's clock pin is part of that instance, so it counts with the
+  registers or macros (as in sign-off's groups), and the clock tree row
+  holds only the tree's own cells and the nets that they drive.
+- Power by wire. A net's switching power belongs to the cell that drives
+  it. Repair buffers on the nets between units count with the unit that
+  they feed. The opposite rule (the unit that drives them) would move
+  6.5 mW of the speed grade's logic to the branch metric unit, most of it
+  from the ACS array.
+- Other traffic and corners. Every figure holds for the workload at the
+  typical corner. Leakage there is 0.13 mW, nearly all of it the macros'.
+
+.. list-table:: Sign-off runs behind the figures
+   :header-rows: 1
+
+   * - Revision
+     - Layout
+     - Sign-off run
+     - Power check
+   * - Base
+     - ``route-8``, ``build/flow/final.def`` (SHA-256 c3f7484e...)
+     - the power check alone (``signoff run signoff/burwell_vd.toml --only power``)
+     - pass, 212.2 mW (as in ``release-4``), workload of 160,688 ns at 12.5 ns
+   * - ``burwell_vd_90``
+     - closing layout of ``pass-90-2``, ``build/burwell_vd_90/final.def`` (SHA-256 ea858701...)
+     - the whole sign-off of ``pass-90-2`` (SIGNOFF PASS)
+     - pass, 296.8 mW, workload of 144,168 ns at 11.111 ns
+
+To split a layout again, run the script on its sign-off output folder and
+final DEF with the kit's LEF files and the revision's limits, for example::
+
+  scripts/power_split.py \
+    --revision base build/signoff/base build/flow/final.def \
+    --revision burwell_vd_90 build/signoff/burwell_vd_90 build/burwell_vd_90/final.def \
+    --lef $FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+    --lef $FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+    --lef build/flow/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+    --lef build/flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+    --limits signoff/burwell_vd.limits.toml --limits signoff/burwell_vd_90.limits.toml
+
+It stops with exit status 1 when a file, a figure or the power check's pass
+is missing, a line can't be parsed, the DEF is not the one that sign-off
+read, or the total differs from ``power_mw`` by more than 0.5%.
