@@ -246,7 +246,7 @@ agrees within 5 ps.
      - 2.870 ns
    * - Static IR drop
      - 0.58% (10.46 mV)
-     - 0.56% (10.07 mV)
+     - 0.56% (10.16 mV), see below
    * - Power on the workload, typical corner
      - 295.1 mW
      - 296.8 mW
@@ -335,7 +335,16 @@ The other 22 checks passed too (lock, size, structure, design, grid,
 crossings, placement, equiv, bench, parasitics, corners, coverage, rtl,
 routing, macros, exceptions, constrained, clocks, sdc, gatesim, mutants).
 The run wrote the speed grade's figures into ``runs/signoff.csv``, so later
-runs compare against this layout. The three goals are throughput (990 Mbit/s of at least 990), latency (209
+runs compare against this layout. The supply feed points of that run (``signoff/burwell_vd_90.power.toml``)
+were still those of the first pass's floorplan, 128 points a net with the
+east ends at 2,816.36 um, so the top VPWR strap of the new outline had no
+feed and the east points stood 17 um inside the straps' ends. It gave
+0.56% (10.07 mV). The file was written again from the closing floorplan
+(``make burwell_vd_90-power-sources``: 65 straps and 130 points a net, east
+ends at 2,832.0 um), and the power and IR checks were run again on the same
+layout: power 296.8 mW as before, IR drop 0.564% (10.16 mV), both passing.
+
+The three goals are throughput (990 Mbit/s of at least 990), latency (209
 cycles of at most 290) and the outline (5,032,927 um2 of at most
 5,071,000).
 
