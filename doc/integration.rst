@@ -890,9 +890,9 @@ span. The pin order therefore differs from that of ``eco3`` on every edge.
 On the north edge, for example, ``clk`` is the westernmost pin in ``eco3``
 (x = 1,324.57 um) and the easternmost in the speed grade
 (x = 1,386.21 um). The chip must take the pin positions from the speed
-grade's own abstract. We read the spans below from the final DEF of the
-closing layout, because the speed grade's views were not built for these
-notes.
+grade's own abstract (``burwell_vd.lef``, 2,833.6 by 1,776.16 um in
+``release-5``). The spans below were read from the final DEF of the closing
+layout, which the abstract is written from.
 
 .. list-table::
    :header-rows: 1
@@ -1070,8 +1070,10 @@ mean arrivals of the trees:
      - ``u_ring_node.register_address[5]``
      - 0.579
 
-The SDC views carry the register that their own session picks. They were
-not built for these notes, so that register is not given here.
+The SDC views carry the register that their own session picks. In the
+views that ``release-5`` built, ``burwell_vd_func.sdc`` refers ``clk`` to
+``u_traceback.g_tag_group[20].entries[0]`` and ``ring_clk`` to
+``u_ring_node.flagged_count[0]``.
 
 .. figure-source: pass-90-2
 

@@ -312,3 +312,11 @@ typical-only SRAM views, so it is an estimate.
      - 82 tracks on 65 edges after the repairs (attempts: 140, 373)
      - 0 (router), sign-off DRC 0, no antenna violation
      - 71,751 cells synthesized, 813,831 um2 routed, 43.9% of the free area, die 5,032,927 um2
+   * - `release-5 <release-5.rst>`_
+     - make signoff from a clean checkout of 92c0543, release 1.3: four released revisions and the speed grade
+     - as released; speed grade +0.540 (sign-off)
+     - 0
+     - as released; +0.102
+     - as released; 82 tracks on 65 edges
+     - 0 in all five, SIGNOFF PASS in all five
+     - released DEFs byte for byte those of release-3, speed grade's that of pass-90-2

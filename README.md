@@ -9,9 +9,9 @@ ten SRAM macros, with a register ring on its own 25 MHz clock for
 configuration and status.
 
 A 90 MHz speed grade, `burwell_vd_90`, runs the same decoder (with the
-erasure switch) at 990 Mbit/s. It has RTL of its own and is laid out from
-its own synthesis; its RTL is frozen, and its first full pass went through
-the whole sign-off with items still open (below).
+erasure switch) at 990 Mbit/s. It has RTL of its own, is laid out from its
+own synthesis and is signed off. Release 1.3 ships it beside the four
+released revisions, whose layouts stay byte for byte those of release 1.2.
 
 ![Routed layout](doc/images/burwell_vd_layout.png)
 
@@ -19,6 +19,22 @@ The routed base, 2,630 by 1,648 um: the survivor and parallel-transition
 macros in rows along the north and south edges, the front end and the ACS
 array in the band between them, and SV4 and SV5 at its east end (picture of
 `build/flow/final.def` from `scripts/layout_picture.tcl`, run `route-8`).
+
+## Release 1.3
+
+| Revision | Contents | Layout | Sign-off |
+| --- | --- | --- | --- |
+| base | the frozen design (RTL freeze, specification) | `route-8`, `make final` | **SIGNOFF PASS**, 30 checks |
+| eco1 | base plus erasures (`eco/eco1.patch`) | `eco1-2`, `make eco1` on the routed base | **SIGNOFF PASS**, 31 checks with the frozen table |
+| eco2 | eco1 plus the sticky status bit (`eco/eco2.patch`) | `eco2-2`, `make eco2` on the routed eco1 | **SIGNOFF PASS**, 31 checks with the frozen table |
+| eco3 | eco2 plus the erasure switch, `WINDOW` bit 4 (`eco/eco3.patch`), in metal only | `eco3-1`, `make eco3` on the routed eco2 | **SIGNOFF PASS**, 31 checks with the frozen table (`base_layers` kept) |
+| burwell_vd_90 | eco3 at 90 MHz, RTL of its own (`burwell_vd_90/`) | `pass-90-2`, `make burwell_vd_90` | **SIGNOFF PASS**, 29 checks |
+
+The sign-off column is that of the release run, `release-5` (below). What
+stays open is in `signoff/pending`, each row with its reason and attempts:
+the global route's overflow before detailed routing (own target, every
+revision) and the monitor's carrier-phase flag (specification). Neither is a
+check of sign-off.
 
 ## 90 MHz speed grade
 
@@ -32,81 +48,91 @@ model, come from `eco3`'s copy, checked by checksum (`burwell_vd_90/README.rst`,
 differences formed a cycle early, the branch metric unit has one register
 stage more, and the monitor's tree five stages. The window result now
 changes two core cycles after the status toggle, which the ring takes at
-least 80 ns after the flip (`burwell_vd_90/README.rst`).
-
-**RTL freeze.** The speed grade's RTL is frozen at commit 2dea8d3
-(`burwell_vd_90/rtl/` has not changed since). Its first full pass
-(`pass-90-1`, run 5, commit c07fa73) has a routed cell area of
-812,041 um2 (every cell but fill, taps included; our floorplan check) in a
-die of 2,817.96 x 1,768.00 um, 4,982,153 um2, so the outline can join the
-speed grade's limits as a goal on `die_area_um2`.
+least 80 ns after the flip. Its RTL is frozen at commit 2dea8d3.
 
 ![Speed grade layout](runs/images/burwell_vd_90_layout.png)
 
-The routed speed grade, 2,818 by 1,768 um: macros as in the base, the wider
-front end (560 um) and eight ACS columns of 131.9 um in the band (picture of
-`build/burwell_vd_90/final.def` from `scripts/layout_picture.tcl`, run 5 of
-`pass-90-1`).
+The routed speed grade, 2,834 by 1,776 um: macros as in the base, the wider
+front end (560 um) and eight ACS columns of 133.1 um in the band (picture of
+`build/burwell_vd_90/final.def` from `scripts/layout_picture.tcl`, run
+`pass-90-2`).
 
-Sign-off of that layout (`signoff run signoff/burwell_vd_90.toml`, every
-check in both modes, run 5 of `pass-90-1`, commit c07fa73): **SIGNOFF FAIL**,
-28 checks passed and one failed, `antenna`: four SRAM input pins break the
-met4 side-area rule (ratios 6,000 to 6,500 against 400), which the router's
-own antenna check does not see on the same views. It is listed in
-`signoff/pending` (`burwell_vd_90:antenna`), and a run of that check alone on
-the same layout now ends with it open; it is for the closure job.
+Every SRAM input but the clocks has a buffer in the nearest row across the
+halo from its pin, so no long route ends at a macro pin (558 pins). That
+closed the antennas that sign-off found on four SRAM pins of the first pass,
+which the router's own check judged within their allowance because it
+credits the driver's diffusion to a macro pin on met4 where sign-off's check
+does not (`pass-90-2`). The outline is sized from the frozen netlist's
+routed cell area at 44%.
 
-| Target (speed grade), from run 5 of `pass-90-1` | Limit | burwell_vd_90 |
+| Target (speed grade), sign-off of `pass-90-2` (layout of commit acd720c), again in `release-5` (commit 92c0543) | Limit | burwell_vd_90 |
 | --- | --- | --- |
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 11.111 ns, slack >= 0 | +0.548 ns |
-| Hold at every corner, both modes | slack >= 0 | +0.081 ns (ff) |
-| Scan shift, setup | 50 ns | +8.202 ns |
-| Port budgets, port skew, clock-pin slew (typical) | as locked, 150 ps | met, 0.385 ns, 132.6 ps |
-| Clock insertion at every flop and macro pin, slow corner (own check) | 3.5 ns | 3.348 ns, mean 2.857 ns (sign-off) |
-| No capture register clocked after its macro (own check) | margin >= 0 | 0.223 ns or more |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 11.111 ns, slack >= 0 | +0.540 ns |
+| Hold at every corner, both modes | slack >= 0 | +0.102 ns (ff) |
+| Scan shift, setup | 50 ns | +8.231 ns |
+| Port budgets, port skew, clock-pin slew (typical) | as locked, 150 ps | met, 0.365 ns, 135.1 ps |
+| Clock insertion at every flop and macro pin, slow corner (own check) | 3.5 ns | 3.369 ns, mean 2.870 ns (sign-off) |
+| No capture register clocked after its macro (own check) | margin >= 0 | 0.222 ns or more |
 | Throughput, latency | 990 Mbit/s, 290 cycles | 990 Mbit/s, 209 cycles |
 | Cells | 126,000 | 71,751 synthesized |
-| Utilization of the area left by macros and halos (own check) | 44% | 45.0% (812,041 um2 routed) |
-| Static IR drop per rail | 3% | 0.58% (10.46 mV) |
-| Power, workload, typical corner | none | 295.1 mW |
-| Antennas | none | **4 SRAM input pins (open)** |
+| Die area (outline goal) | at most 5,071,000 um2 | 5,032,927 um2, 2,833.6 x 1,776.2 um (1.60:1) |
+| Utilization of the area left by macros and halos (own check) | 44% | 43.9% (813,831 um2 routed) |
+| Static IR drop per rail | 3% | 0.56% (10.16 mV) |
+| Power, workload, typical corner | none | 296.8 mW |
+| Antennas | none | none |
 | DRC, LVS, electrical | clean | 0 markers, clean, 19 of 19 |
 | Bench coverage (lines, branches) | 90% | 100%, 100% |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 100%, 100% |
-| Global route over the adjusted capacity (own target) | none | 51 tracks on 49 edges after the repairs (open) |
+| Global route over the adjusted capacity (own target) | none | 82 tracks on 65 edges after the repairs (open) |
 
-`eco3`'s twelve bench runs pass on the speed grade's RTL at 11.111 ns and,
-in sign-off, on its synthesized and routed netlists, and the speed grade's
-own bench adds four runs: the new ACS unit against the released one over
-1,468,480 steps, the branch-metric differences and every erased step, the
-erasure switch at 16 phases of the ring against the core clock, and the
-traceback start against the model at every page end of `gaps`. Each was
-seen to fail on a hand-made mutant. Also open for the speed grade: the ACS
-unit's own timing check (`make burwell_vd_90-acs-unit-timing`) misses on its metric and
-pointer paths in the unit-alone model (-0.087 and -0.156 ns) while the
-placed array meets, the skew groups keep a residual of up to 0.546 ns over
-the planned 0.45 ns (every endpoint meets by 0.9 ns or more).
-`make burwell_vd_90-views` builds its hand-off views in
-`build/burwell_vd_90/views/`. `make signoff` now checks the released
-DEFs and then signs off the speed grade after the released revisions; it was
-not run as a whole for this state, only its parts (`released-defs-1`, the
-speed grade's sign-off above, and the released sign-offs of `release-4`,
-whose layouts are unchanged).
+The release run rebuilt the same final DEF and gave the same figures, and
+its own checks of the speed grade passed (insertion 3.369 ns, utilization
+43.9%). `eco3`'s twelve bench
+runs pass on the speed grade's RTL at 11.111 ns and, in sign-off, on its
+synthesized and routed netlists. The speed grade's own bench has five runs:
+the new ACS unit against the released one over 1,468,480 steps, the
+branch-metric differences and every erased step, the erasure switch at 16
+phases of the ring against the core clock (telling steps 1, 2 and 3 apart),
+the traceback start against the model at every page end, and the window
+result read over the ring after each toggle at 16 ring phases. A check
+bound into the traceback holds the survivor reads against the writes every
+cycle from reset. Each was seen to fail on hand-made mutants (`pass-90-2`).
 
-## Release 1.2.1
+Open for the speed grade:
 
-Release 1.2.1 holds four revisions of the block, each laid out and run
-through the whole sign-off on its own. Every functional change lives in the
-revision named beside it and in each revision after it. The layouts are
-those of release 1.2, byte for byte; the bench, the erasure switch's frozen
-table and the documents changed:
+- Global route: 82 tracks over the adjusted capacity on 65 edges after the
+  repairs (51 in the first pass), most of them horizontal in the south-east
+  corner of the ACS array and the halo above SV3, where the routes to the
+  buffered inputs of SV3 and SV4 meet the traffic to the back end. Three
+  attempts (measured layer adjustments, a narrower front end) gave more;
+  detailed routing is clean (`signoff/pending`).
+- The ACS unit's own timing check (`make burwell_vd_90-acs-unit-timing`)
+  misses on its metric and pointer paths in the unit-alone model (-0.087
+  and -0.156 ns) while the placed array meets.
+- The skew groups keep a residual of 0.51 to 0.54 ns over the planned 0.45
+  ns; every endpoint of the three groups meets by 1.0 ns or more at the
+  tree.
+- Bench weaknesses: the check bound into the traceback does not run in
+  sign-off's mutant builds or on netlists, the start case tells offsets 62
+  and 63 apart only on its added pages, and the speed grade's own bench is
+  not run on netlists.
+- Seen by reading `flow/views.tcl`, not yet checked: the port reference
+  register of the SDC views is picked before the SPEF is read, and the
+  functional SDC view carries `set_drive 0` beside the `buf_4` driving
+  cells. Both hold for the released views too.
 
-| Revision | Contents | Layout | Sign-off (`release-4`) |
-| --- | --- | --- | --- |
-| base | the frozen design (RTL freeze, specification) | `route-8`, `make final` | **SIGNOFF PASS**, 30 checks |
-| eco1 | base plus erasures (`eco/eco1.patch`) | `eco1-2`, `make eco1` on the routed base | **SIGNOFF PASS**, 31 checks with the frozen table |
-| eco2 | eco1 plus the sticky status bit (`eco/eco2.patch`) | `eco2-2`, `make eco2` on the routed eco1 | **SIGNOFF PASS**, 31 checks with the frozen table |
-| eco3 | eco2 plus the erasure switch, `WINDOW` bit 4 (`eco/eco3.patch`), in metal only | `eco3-1`, `make eco3` on the routed eco2 | **SIGNOFF PASS**, 31 checks with the frozen table (`base_layers` kept) |
+The integration notes (`doc/integration.rst`, "90 MHz speed grade") give
+its boundary, switch times, the window result's order, port timing, power
+by unit and kind, and the hand-off views that `make views` writes in
+`build/burwell_vd_90/views/`.
+
+## Released revisions
+
+Release 1.2.1 held four revisions of the block, each laid out and run
+through the whole sign-off on its own, and release 1.3 ships them
+unchanged (table above). Every functional change lives in the revision
+named beside it and in each revision after it. The layouts are those of
+release 1.2, byte for byte.
 
 The erasure switch makes the forcing of `eco1` depend on a ring bit,
 `ERASE_EN` (reset 0, so erased steps decode as the base until it is set),
@@ -179,18 +205,15 @@ Also open: the bench holds from 10 to 12.5 ns. At 10 ns the watchdog of `config_
 60,000 cycles, and at 9 ns it trips. The two sweeps predict the crossings
 of a simulation without delays (`bench-period-1`).
 
-The figures below come from the release run `release-4`: `make signoff`
-from a clean checkout of commit 36256c7, run once without interruption, with
-our own checks of each layout in the same run. Its four final DEFs are byte
-for byte those of release 1.2 and of the project's build (`route-8`,
-`eco1-2`, `eco2-2`, `eco3-1`), and every figure equals that of `release-3`.
-Later commits add the speed grade, give the shared layout scripts its steps
-(each read only when its settings name it), and merge the bench recipes and
-the DEF route readers. The four released DEFs rebuilt with those scripts
-are byte for byte the released ones (`released-defs-1`: a clean checkout
-of 3b382bf, brought to e48bcdf), so the figures stand.
+The figures below come from the release run `release-5`: `make signoff`
+from a clean checkout of commit 92c0543, run once without interruption
+(217 minutes), with our own checks of each layout in the same run. Its four
+released final DEFs are byte for byte those of release 1.2 and of the
+project's build (`route-8`, `eco1-2`, `eco2-2`, `eco3-1`), and every figure
+equals that of `release-4` and `release-3`. Later commits change documents
+only.
 
-| Target (specification), all from `release-4` | Limit | base | eco1 | eco2 | eco3 |
+| Target (specification), all from `release-5` | Limit | base | eco1 | eco2 | eco3 |
 | --- | --- | --- | --- | --- | --- |
 | Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +0.160 ns | +0.111 ns | +0.111 ns | +0.109 ns |
 | Hold at every corner, both modes | slack >= 0 | +0.114 ns (ff) | +0.114 ns | +0.114 ns | +0.114 ns |
@@ -241,10 +264,10 @@ again.
 | `make final` | synthesis, floorplan, placement, clock tree, routing, routed repair and GDS of the base in `build/flow/` |
 | `make eco1`, `make eco2`, `make eco3` | the functional changes, each a layout stage on the routed database of the revision before it, in `build/eco1/` to `build/eco3/`; `eco3` in metal only |
 | `make eco1-src eco1-bench eco1-synth` (and `eco2-`, `eco3-`) | the patched copies of the sources, their model checks and bench runs, and their synthesis |
-| `make views` | hand-off views of all four revisions, each in its `views/` folder (`make eco1-views`, `eco2-views` or `eco3-views` makes the views of one change): GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
+| `make views` | hand-off views of the four released revisions and the speed grade, each in its `views/` folder (`make eco1-views`, `eco2-views`, `eco3-views` or `burwell_vd_90-views` makes those of one): GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
 | `make signoff` | all four revisions from a clean checkout and their views, the check of their final DEFs against `runs/release-3.sha256`, the four sign-off runs two at a time and our own checks of each layout, then the speed grade's layout, sign-off and own checks |
 | `make released-defs` | the check of the four released final DEFs against their SHA-256 values alone |
-| `make burwell_vd_90` (and `burwell_vd_90-src`, `-bench`, `-own-bench`, `-diff`, `-checks`) | the 90 MHz speed grade: its source copy with its checks, `eco3`'s bench at 11.111 ns, its own bench, the difference of each rewritten module against `eco3`, synthesis to GDS in `build/burwell_vd_90/`, our own checks (`burwell_vd_90/README.rst`) |
+| `make burwell_vd_90` (and `burwell_vd_90-src`, `-bench`, `-own-bench`, `-diff`, `-checks`, `-acs-unit-timing`) | the 90 MHz speed grade: its source copy with its checks, `eco3`'s bench at 11.111 ns, its own bench, the difference of each rewritten module against `eco3`, synthesis to GDS in `build/burwell_vd_90/`, our own checks (`burwell_vd_90/README.rst`) |
 | `make bench-periods` | every run of the four revisions' benches on the RTL at the core periods of `BENCH_PERIODS` (12.5, 11.111 and 10.0 ns), one line a run in `build/bench-periods/summary.txt` |
 | `make cases` | the testbench cases from the reference model |
 
