@@ -10,7 +10,8 @@ five (``make views`` now includes the speed grade's), checked the four
 released final DEFs against ``runs/release-3.sha256``, ran the four released
 sign-off runs in two pairs (six jobs each) and our own checks of each
 layout, and then the speed grade's sign-off and own checks. Later commits
-change documents only.
+change documents and add ``scripts/power_split.py``, which no build step
+runs.
 
 It took 217 minutes and ended with status 0. The four released sign-offs
 and the speed grade's passed, and so did our own checks of each layout:

@@ -211,7 +211,7 @@ from a clean checkout of commit 92c0543, run once without interruption
 released final DEFs are byte for byte those of release 1.2 and of the
 project's build (`route-8`, `eco1-2`, `eco2-2`, `eco3-1`), and every figure
 equals that of `release-4` and `release-3`. Later commits change documents
-only.
+and add `scripts/power_split.py`, which no build step runs.
 
 | Target (specification), all from `release-5` | Limit | base | eco1 | eco2 | eco3 |
 | --- | --- | --- | --- | --- | --- |
