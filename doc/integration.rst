@@ -1421,8 +1421,8 @@ measurable power.
      - 4.19
      - 2.50
      - 68.90
-     - 3.09
-     - 78.67
+     - 2.99
+     - 78.57
      - 26.5%
    * - ``u_branch_metric``
      - 37.32
@@ -1463,9 +1463,9 @@ measurable power.
      - 0.66
      - 0.17
      -
-     - 0.23
-     - 1.05
-     - 0.4%
+     - 0.11
+     - 0.94
+     - 0.3%
    * - ``u_ring_node``
      - 0.03
      - 0.17
@@ -1505,9 +1505,9 @@ measurable power.
      - 0.00
      -
      -
-     - 12.79
-     - 12.79
-     - 4.3%
+     - 13.00
+     - 13.00
+     - 4.4%
    * - No signal pins (taps, fill)
      - 0.00
      -

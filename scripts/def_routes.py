@@ -18,8 +18,12 @@ class ParseError(Exception):
     pass
 
 
-def read_def(path, wanted=None):
-    """Returns units, components, the DEF's own vias and, for each wanted net (every net without a list), its pins and route statements."""
+def read_def(path, wanted=None, ports=None, routes=True):
+    """Returns units, components, the DEF's own vias and, for each wanted net (every net without a list), its pins and route statements.
+
+    A dictionary given as ports is filled with each port's net and direction.
+    With routes false the route statements are checked but not kept.
+    """
     units = None
     components = {}
     vias = {}
@@ -33,13 +37,24 @@ def read_def(path, wanted=None):
             if section is None:
                 if line.startswith("UNITS DISTANCE MICRONS"):
                     units = int(words[3])
-                elif words[:1] in (["COMPONENTS"], ["NETS"], ["VIAS"]):
+                elif words[:1] in (["COMPONENTS"], ["NETS"], ["VIAS"], ["PINS"]):
                     section = words[0]
+                    statement = []
                 continue
             if words == ["END", section]:
                 section = None
                 continue
-            if section == "COMPONENTS":
+            if section == "PINS":
+                statement.extend(words)
+                if statement[-1:] != [";"]:
+                    continue
+                if statement[:1] != ["-"] or "NET" not in statement[:-1]:
+                    raise ParseError(f"{where}: unparsed pin: {' '.join(statement)}")
+                if ports is not None:
+                    direction = statement[statement.index("DIRECTION") + 1] if "DIRECTION" in statement[:-1] else None
+                    ports[statement[1]] = (statement[statement.index("NET") + 1], direction)
+                statement = []
+            elif section == "COMPONENTS":
                 match = COMPONENT.match(line)
                 if not match:
                     raise ParseError(f"{where}: unparsed component: {line.strip()}")
@@ -56,7 +71,8 @@ def read_def(path, wanted=None):
                     if not match:
                         raise ParseError(f"{where}: unparsed net: {line.strip()}")
                     net = match.group(1)
-                    record = {"pins": set(CONNECTION.findall(match.group(2))), "routes": [], "done": bool(match.group(4))}
+                    record = {"pins": set(CONNECTION.findall(match.group(2))), "routes": [], "routed": False,
+                              "done": bool(match.group(4))}
                     if wanted is None or net in wanted:
                         nets[net] = record
                     continue
@@ -67,11 +83,13 @@ def read_def(path, wanted=None):
                     layer, rest, end = match.groups()[1:]
                     if layer not in ROUTING_LAYERS or not ROUTE_TEXT.fullmatch(rest):
                         raise ParseError(f"{where}: unparsed route: {line.strip()}")
-                    record["routes"].append((where, layer, rest))
+                    if routes:
+                        record["routes"].append((where, layer, rest))
+                    record["routed"] = True
                     record["done"] = bool(end)
                     continue
                 match = NET_MORE.match(line)
-                if not match or record["routes"]:
+                if not match or record["routed"]:
                     raise ParseError(f"{where}: unparsed line: {line.strip()}")
                 record["pins"] |= set(CONNECTION.findall(match.group(1)))
                 record["done"] = bool(match.group(3))

@@ -11,6 +11,8 @@ import time
 import tomllib
 from collections import Counter, defaultdict
 
+import def_routes
+
 DESCRIPTION = """\
 Sums the per-instance power of sign-off's power check (power/instances.tsv
 of a sign-off output folder) by kind and by top-level unit, and prints the
@@ -103,82 +105,20 @@ def read_lef(paths):
 
 
 def read_def(path):
+    """Components, ports and net connections of a DEF, names without escapes."""
     if not os.path.isfile(path):
         raise SplitError(f"DEF {path} is missing")
-    components = {}
     ports = {}
-    nets = {}
-    section = None
-    statement = None
-    in_connections = False
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            words = line.split()
-            if not words:
-                continue
-            if section is None:
-                if words[0] in ("COMPONENTS", "PINS", "NETS"):
-                    section = words[0]
-                continue
-            if words[0] == "END" and len(words) > 1 and words[1] == section:
-                if statement is not None:
-                    raise SplitError(f"{path}:{number}: {section} ends inside a statement")
-                section = None
-                continue
-
-            # Components and pins: the whole statement up to its semicolon
-            if section in ("COMPONENTS", "PINS"):
-                if statement is None:
-                    if words[0] != "-":
-                        raise SplitError(f"{path}:{number}: can't parse {section} line")
-                    statement = []
-                statement.extend(words)
-                if statement[-1] != ";":
-                    continue
-                if len(statement) < 3:
-                    raise SplitError(f"{path}:{number}: can't parse {section} statement")
-                if section == "COMPONENTS":
-                    components[unescape(statement[1])] = statement[2]
-                else:
-                    direction = None
-                    if "DIRECTION" in statement:
-                        direction = statement[statement.index("DIRECTION") + 1]
-                    net = statement[statement.index("NET") + 1] if "NET" in statement else statement[1]
-                    ports[unescape(statement[1])] = (unescape(net), direction)
-                statement = None
-                continue
-
-            # Nets: connections up to the first option, then skip the wiring
-            if words[0] == "-" and statement is None:
-                if len(words) < 2:
-                    raise SplitError(f"{path}:{number}: can't parse net line")
-                statement = (unescape(words[1]), [])
-                nets[statement[0]] = statement[1]
-                words = words[2:]
-                in_connections = True
-            elif statement is None:
-                raise SplitError(f"{path}:{number}: can't parse net line")
-            if in_connections:
-                index = 0
-                while index < len(words):
-                    word = words[index]
-                    if word == "(":
-                        if index + 3 >= len(words) or words[index + 3] != ")":
-                            raise SplitError(f"{path}:{number}: can't parse a connection of net {statement[0]}")
-                        statement[1].append((unescape(words[index + 1]), words[index + 2]))
-                        index += 4
-                    elif word in ("+", ";"):
-                        in_connections = False
-                        break
-                    else:
-                        raise SplitError(f"{path}:{number}: can't parse net {statement[0]} at '{word}'")
-            if words and words[-1] == ";":
-                statement = None
-                in_connections = False
-    if section is not None or statement is not None:
-        raise SplitError(f"{path}: ends inside {section or 'a statement'}")
+    try:
+        units, components, vias, nets = def_routes.read_def(path, ports=ports, routes=False)
+    except def_routes.ParseError as error:
+        raise SplitError(str(error))
     if not components or not nets:
         raise SplitError(f"{path}: no COMPONENTS or NETS section")
+    components = {unescape(name): record[0] for name, record in components.items()}
+    ports = {unescape(name): (unescape(net), direction) for name, (net, direction) in ports.items()}
+    nets = {unescape(name): sorted((unescape(instance), pin) for instance, pin in record["pins"])
+            for name, record in nets.items()}
     return components, ports, nets
 
 
@@ -377,11 +317,11 @@ def split(label, folder, def_path, directions, blocks, allowance, clocks, spare_
 
     sys.setrecursionlimit(max(10000, sys.getrecursionlimit()))
     by_clock = 0
-    for instance in clock_cells:
+    for instance in sorted(clock_cells):
         if instance in unit:
             continue
         found = units_clocked(instance)
-        unit[instance] = found.pop() if len(found) == 1 else SHARED_CLOCK
+        unit[instance] = next(iter(found)) if len(found) == 1 else SHARED_CLOCK
         by_clock += 1
 
     # Logic by connectivity
@@ -428,7 +368,7 @@ def split(label, folder, def_path, directions, blocks, allowance, clocks, spare_
         unit[instance] = found or UNATTRIBUTED
 
     # Diodes and unloaded cells with the driver of their net
-    for instance in loads_only:
+    for instance in sorted(loads_only):
         votes = Counter()
         for net in inputs[instance]:
             for driver in drivers[net]:
