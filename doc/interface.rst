@@ -115,8 +115,10 @@ Ports
 Input timing is 5.0 ns after the clock on the demodulator side, output
 timing 5.6 ns before it on the framer side, and 16 ns both ways on the ring.
 The input has no backpressure. ``out_valid`` is high once for each valid
-input cycle, a fixed number of cycles later, so a gap at the input appears as
-the same gap at the output.
+input cycle, a fixed number of cycles later. The block launches
+``out_valid`` and ``out_data`` of the step taken on ``clk`` edge k on edge
+k + 206, and the framer takes them on edge k + 207. A gap at the input
+therefore appears as the same gap at the output.
 
 Decoding
 --------
@@ -134,17 +136,37 @@ Resets
 A core reset alone (``rst_n`` low) restarts decoding: it clears the path
 metrics, the pipeline and the output, drops ``out_valid`` and ignores
 ``in_valid`` until it is released. Ring registers keep their values, and the
-core loads them again four cycles after its reset is released.
+core loads them again in slot 3, the fourth ``clk`` edge at which it is out
+of reset (specification, "Data flow and pipeline").
 
 A ring reset alone (``ring_rst_n`` low) returns the ring registers to their
 defaults and drops ``ring_out_valid``. Ring bytes are ignored while it lasts.
-In its first cycle after release the ring node sends the defaults to the
-core, so the core never runs on values that the ring no longer holds.
+The reset also clears the configuration toggle at once, and the core learns
+of the reset only from that toggle. The toggle is 1 after an even number of
+configuration writes since the ring left reset, and 0 after an odd number.
+
+- If the core last sampled the toggle at 1, it sees the toggle fall and
+  loads the defaults on about its third edge after ``ring_rst_n`` falls,
+  while the ring is still in reset.
+- If it last sampled 0, because the toggle was 0 or because it flipped to 1
+  less than about one core cycle before the reset, the core keeps its own
+  values through the whole reset. A write that flipped the toggle so late
+  is never loaded.
+
+Let R be the ring edge at which the node leaves reset, the second ring edge
+after ``ring_rst_n`` rises. The node flips the toggle on the next ring edge,
+and the core loads the defaults on its third or fourth edge after that flip, by
+R + 40 ns + 4P at a core period P (R + 90 ns at 12.5 ns). Until then the core
+may run on values that the ring no longer holds.
 
 Either reset restarts the ring's status receiver: the last result, its count
 and the valid bit are cleared, and no result is taken until the status
 toggle from the core has settled, four ring cycles after both resets are
 released.
+
+Only a ring reset clears the bytes that ``GROWTH1`` and ``GROWTH2`` hold.
+After a core reset alone they still return the bytes held by the last read
+of ``GROWTH0`` before it, until ``GROWTH0`` is read again.
 
 Register ring
 -------------
@@ -185,6 +207,12 @@ replaces the data byte with the register's value, and for a write it stores
 the data byte and forwards it unchanged. A read of an unused address returns
 0, and a write to it or to a read-only register has no effect, but is still
 acknowledged.
+
+After a ring reset the node takes the first valid byte that counts, at the
+third rising edge of ``ring_clk`` after ``ring_rst_n`` rises or later, as a
+header. A frame must therefore not cross the release of a ring reset. The
+node would split such a frame at the wrong byte, and its tail could be served
+as a frame with our address and write a register.
 
 Registers
 ---------
@@ -280,22 +308,27 @@ Requests that meet
        (survivor), and the read address trails the write address by the
        fixed delay (parallel-transition)
    * - Ring write during a core reset
-     - the ring's copy changes at once; the core loads it four cycles after
-       its reset is released
+     - the ring's copy changes at once; the core loads it at its startup load
+       in slot 3
    * - Ring write while the core loads the previous one
      - the toggle changes again, so the core loads once more and ends on the
        newest value
    * - Configuration change in mid-traffic
      - decoding is not affected; the monitor restarts its window with the new
        values
-   * - Configuration load in the cycle of a window's last step
-     - the load wins: that window gives no result, and its last step counts
-       in no window
+   * - Configuration load that meets a valid step (the step that entered 12
+       core cycles before the load edge)
+     - the load wins: the monitor clears its sum and count, so that step
+       counts in no window, and the new window starts with the next valid
+       step. If it was a window's last step, that window gives no result
    * - Ring reset during a core window
-     - the core keeps measuring with its values until the defaults arrive.
-       A toggle at 1 falls with the reset, so the core loads the defaults a
-       few core cycles after the reset is asserted, and it loads them again
-       one ring cycle after the reset ends
+     - the core keeps measuring with its values until it loads the defaults,
+       during the reset if it last sampled the toggle at 1, and otherwise
+       only after the release, by R + 40 ns + 4P (see "Resets"). In the
+       first case it loads them twice
+   * - Frame that crosses the release of a ring reset
+     - not allowed: the node takes the first valid byte after the release as
+       a header (see "Register ring")
    * - Frames for other nodes
      - forwarded unchanged, one cycle later
    * - A read of ``GROWTH0`` while a new result arrives

@@ -294,8 +294,10 @@ traceback keeps its state across a bubble entry, and the output drops
 Slot 0 is the first rising edge of ``clk`` at which the core is out of reset.
 The reset synchronizer releases the core two rising edges after ``rst_n``
 rises, so if ``rst_n`` rises between edges R and R+1, slot 0 is edge R+3 and
-slot k is edge R+3+k. Pages are slots 64p to 64p+63 (slot count mod 256
-selects one of four pages of the survivor memory).
+slot k is edge R+3+k. The ring node loads the configuration into the core
+for the first time on edge R+6 (slot 3), the startup load. Pages are slots
+64p to 64p+63 (slot count mod 256 selects one of four pages of the survivor
+memory).
 
 .. list-table:: Units and latencies
    :header-rows: 1
@@ -359,6 +361,32 @@ valid entry of slot k in state n with decision j, the decoded step is
 gives a bubble step and keeps the state. Read data is registered next to the
 macros and again next to the trace logic, so the recursion (state register,
 64:1 select of three bits, predecessor) stays within one cycle.
+
+The depth of the traceback is therefore counted in slots, bubbles included.
+A step of page p-1 is traced back from the end of page p, 64 to 127 slots
+after it, whatever the gaps, and this keeps the latency fixed. Sparse input
+is decoded over fewer valid steps: at one valid step in n cycles a step has
+only 64/n to 127/n valid steps after it, and it decodes with more bit errors
+at the same signal-to-noise ratio. The reference model gives these rates at
+12 dB, over 32,768 steps each (run record ``sparse-input-1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Valid steps
+     - Depth in valid steps
+     - Bit error rate
+   * - every cycle
+     - 64 to 127
+     - 7.2e-4
+   * - one in 8 cycles
+     - 8 to 15
+     - 2.0e-3
+   * - one in 64 cycles
+     - 1 or 2
+     - 1.3e-2
+
+Down to one valid step in four cycles the rate hardly changes (7.7e-4).
 
 The decoded steps come out in reverse order. A 64-entry reorder buffer of
 five bits (the decoded step and its tag) restores the order. Its address
@@ -531,7 +559,8 @@ growth over windows of 2^(k+4) valid steps (16 to 2^19) and compares each sum
 with the threshold. A window of 16 steps lasts at least 16 core cycles (200
 ns). The ring takes a result at most three ring cycles (120 ns) after its
 toggle flips, and the next result replaces it 15 core cycles after that flip at
-the earliest, so every result reaches the ring at any core period above 8 ns.
+the earliest, so every result reaches the ring at the core periods that the
+clock table gives (derived under "Clocks, resets and modes").
 How long a window lasts, and so the ring edge at which its result arrives,
 follows the core period. A misaligned block is told apart from noise reliably
 only over long windows and above about 10 dB. The default window is 1,024
@@ -650,7 +679,7 @@ Clocks, resets and modes
      - Domain
    * - ``clk``
      - ``clk``
-     - 12.5 ns (80 MHz)
+     - 12.5 ns (80 MHz); the crossings work as described from 8.9 to 20 ns
      - 50 ns
      - everything but the ring side of the ring node
    * - ``ring_clk``
@@ -666,10 +695,10 @@ the core as held data with a toggle, and status comes back the same way.
 
 The configuration toggle flips one ring cycle after every write of a
 configuration register, and once in the first ring cycle after a ring reset,
-so the core takes the defaults after a ring reset. The core runs its toggle
-synchronizer from the first cycle after its own reset and loads the held
-configuration once, four cycles after the reset is released, taking the
-synchronizer's output as the last toggle seen. Every later change of the
+so the core takes the defaults after a ring reset at the latest. The core runs
+its toggle synchronizer from the first cycle after its own reset and loads
+the held configuration once in slot 3, taking the synchronizer's output as
+the last toggle seen. Every later change of the
 synchronized toggle loads again. So the core never keeps its own defaults
 while the ring holds other values, and a toggle that flips just as the core
 leaves reset, while the held bits are still settling, is followed by a second
@@ -682,6 +711,34 @@ the result, the count and the valid bit, and for four ring cycles after both
 resets are released it only follows the synchronized toggle. A toggle that
 falls with a core reset, or a synchronizer that restarts from 0 after a ring
 reset, is then never taken for a new window.
+
+Both crossings count clock edges, so they work as described over a range of
+core periods P, with ``ring_clk`` at 40 ns. The constraints bound each path
+between the domains to one rated core period (B, 12.5 ns), with no lower
+bound.
+
+- Configuration. The ring takes a write's data byte on its edge E, the
+  toggle flips at E + 40 ns, and the core loads between E + 40 ns + 2P and
+  E + 40 ns + 4P. A frame is three bytes, so the next write changes the held
+  bits at E + 120 ns at the earliest. The load takes settled bits while
+  40 ns + 4P <= 120 ns, that is for P up to 20 ns.
+- Status. The core holds a result one core cycle before it flips the status
+  toggle at f. The toggle reaches the ring by f + B, and the ring takes the
+  result at most three ring cycles later, by f + B + 120 ns. The next window
+  ends 16 valid steps later at the earliest, so the next result is held from
+  f + 15P. Every result is taken before it is replaced while
+  15P > 120 ns + B = 132.5 ns, that is for P above 8.83 ns.
+
+At 12.5 ns the load comes at least 30 ns before the next write can reach the
+held bits, and a result stands at least 55 ns longer than the ring needs.
+
+In the 90 MHz speed grade (B = 11.111 ns) the held result changes two core
+cycles after the flip, at f + 2P, and the next one at f + 18P at the
+earliest. The ring takes a result 80 ns after the flip at the earliest, on
+the third ring edge after the toggle reaches it. The result is settled then
+while 2P + B < 80 ns, that is for P up to 34.4 ns, and taken before it is
+replaced while 18P > 120 ns + B = 131.1 ns, for P above 7.29 ns. With the
+configuration's bound, the speed grade's crossings work from 7.3 to 20 ns.
 
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``shift``, both are 1 and both clocks run at 20 MHz. Clock gates are

@@ -1,6 +1,8 @@
 """Worst-case search of the modulo bound, the decoding cost of the branch-metric clip, and the monitor rates.
 
     python3 -m model.study --out build/model/study.txt --workers 4
+    python3 -m model.study sparse --out build/model/sparse.txt --workers 4
+    python3 -m model.study spacing --out build/model/spacing.txt --workers 4
 """
 
 import argparse
@@ -11,7 +13,7 @@ import time
 
 import numpy as np
 
-from .decoder import PRED_TABLE, SUBSET_TABLE, Decoder
+from .decoder import PAGE, PRED_TABLE, SUBSET_TABLE, Decoder
 from .search import random_inputs, worst_case
 from .transmitter import AMPLITUDE, Transmitter, awgn, pack, unpack
 from .trellis import STATES
@@ -309,13 +311,163 @@ def search_tasks(steps):
     return tasks
 
 
+# Depth with gaps in the input
+
+SPARSE_SEED = 6120
+SPARSE_ESN0 = 12.0
+SPARSE_PERIODS = (1, 2, 4, 8, 16, 64)
+SPARSE_SEEDS = 4
+SPARSE_STEPS = 8192
+
+
+def sparse_run(task):
+    """Bit errors of one valid step every period cycles, in the hardware's arithmetic."""
+    period, seed, steps = task
+    words, data = noisy_input(seed, steps, SPARSE_ESN0)
+    valid = ([1] + [0] * (period - 1)) * steps
+    slots = [0] * len(valid)
+    slots[::period] = data
+    outputs = Decoder().run(valid, slots).outputs
+    errors = sum(bin(a ^ b).count("1") for a, b in zip(outputs, words))
+    word_errors = sum(a != b for a, b in zip(outputs, words))
+    return period, seed, 11 * steps, errors, word_errors
+
+
+def sparse_report(rows):
+    lines = [f"Decoded bit errors with one valid step every P cycles, {SPARSE_ESN0:g} dB Es/N0, "
+             f"modulo arithmetic, {SPARSE_SEEDS} seeds of {SPARSE_STEPS:,} steps from seed "
+             f"{SPARSE_SEED}", "",
+             f"{'P':>3s} {'depth (valid steps)':>19s} {'bits':>9s} {'errors':>7s} {'BER':>9s} "
+             f"{'words':>6s} {'errors per seed':>24s}"]
+    for period in SPARSE_PERIODS:
+        own = [row for row in rows if row[0] == period]
+        bits = sum(row[2] for row in own)
+        errors = sum(row[3] for row in own)
+        words = sum(row[4] for row in own)
+        depth = f"{PAGE / period:g} to {(2 * PAGE - 1) / period:.3g}"
+        per_seed = " ".join(f"{row[3]:5d}" for row in sorted(own, key=lambda row: row[1]))
+        lines.append(f"{period:3d} {depth:>19s} {bits:9d} {errors:7d} {errors / bits:9.2e} "
+                     f"{words:6d} {per_seed:>24s}")
+    return lines
+
+
+# Clean steps around an erased step
+
+SPACING_SEED = 6310
+SPACING_CLEAN = (1, 2, 3, 4, 6, 8, 12, 16, 64)
+SPACING_SNRS = (None, 14.0)
+SPACING_SEEDS = 4
+SPACING_TRAINS = 64
+SPACING_TRAIN = 8
+SPACING_LEAD = 128
+SPACING_GAP = 64
+ROTATION_BITS = (1 << 3) | (1 << 7) | (1 << 10)
+
+
+def spacing_layout(clean):
+    """Erase marks: trains of erased steps with clean steps between them, after a clean start.
+
+    At 64 clean steps every erased step stands alone.
+
+    The decoder starts with every state at metric zero, so the first steps
+    after reset are clean and decide the state before the first train.
+    """
+    train = ([True] + [False] * clean) * (SPACING_TRAIN - 1) + [True]
+    layout = [False] * SPACING_LEAD
+    for _ in range(SPACING_TRAINS):
+        layout += train + [False] * SPACING_GAP
+    return np.array(layout)
+
+
+def spacing_run(task):
+    """Erased steps with the symbols of other words and zero branch metrics, as ERASE_EN gives them.
+
+    They keep the parallel-transition choices of their own symbols. A step
+    counts as lost when w1 to w3 differ from the word sent.
+    """
+    clean, esn0, seed = task
+    rng = np.random.default_rng(seed)
+    erased = spacing_layout(clean)
+    steps = len(erased)
+    words = [int(w) for w in rng.integers(0, 2048, steps)]
+    points, _ = Transmitter().send(words)
+    points[erased] = rng.integers(0, 8, (int(erased.sum()), 4))
+    data = pack(*awgn(points.reshape(-1), esn0, rng))
+
+    decoder = Decoder()
+    bm, choice, _ = decoder.metrics(data)
+    bm[erased] = 0
+    outputs = decoder.run([1] * steps, data, bm=bm, choice=choice).outputs
+
+    coded_lost = 0
+    clean_lost = 0
+    clean_errors = 0
+    for t in range(steps):
+        difference = outputs[t] ^ words[t]
+        if erased[t]:
+            coded_lost += (difference & 0b111) != 0
+        else:
+            mask = 0x7FF & ~ROTATION_BITS if t > 0 and erased[t - 1] else 0x7FF
+            clean_lost += (difference & 0b111) != 0
+            clean_errors += bin(difference & mask).count("1")
+    return clean, esn0, seed, int(erased.sum()), coded_lost, steps - int(erased.sum()), clean_lost, clean_errors
+
+
+def spacing_report(rows):
+    lines = [f"Trains of {SPACING_TRAIN} erased steps carrying the symbols of other words, with "
+             f"the given number of clean steps between them; {SPACING_TRAINS} trains "
+             f"{SPACING_GAP} clean steps apart after {SPACING_LEAD} clean steps, {SPACING_SEEDS} "
+             f"seeds from {SPACING_SEED}", "",
+             f"{'Es/N0':>10s} {'clean':>5s} {'erased':>6s} {'w1-w3 lost':>10s} "
+             f"{'runs with a loss':>16s} {'lost per seed':>22s} {'clean steps':>11s} "
+             f"{'w1-w3 wrong':>11s} {'bit errors':>10s}"]
+    for esn0 in SPACING_SNRS:
+        for clean in SPACING_CLEAN:
+            own = sorted((row for row in rows if row[0] == clean and row[1] == esn0),
+                         key=lambda row: row[2])
+            erased = sum(row[3] for row in own)
+            lost = sum(row[4] for row in own)
+            runs = sum(row[4] > 0 for row in own)
+            per_seed = " ".join(f"{row[4]:4d}" for row in own)
+            lines.append(f"{snr_name(esn0):>10s} {clean:5d} {erased:6d} {lost:10d} "
+                         f"{runs:>11d} of {len(own):d} {per_seed:>22s} "
+                         f"{sum(row[5] for row in own):11d} {sum(row[6] for row in own):11d} "
+                         f"{sum(row[7] for row in own):10d}")
+    return lines
+
+
+def side_study(arguments):
+    start = time.time()
+    if arguments.study == "sparse":
+        tasks = [(period, SPARSE_SEED + seed, SPARSE_STEPS)
+                 for period in SPARSE_PERIODS for seed in range(SPARSE_SEEDS)]
+        work, report = sparse_run, sparse_report
+    else:
+        tasks = [(clean, esn0, SPACING_SEED + seed)
+                 for esn0 in SPACING_SNRS for clean in SPACING_CLEAN for seed in range(SPACING_SEEDS)]
+        work, report = spacing_run, spacing_report
+    with multiprocessing.Pool(arguments.workers) as pool:
+        rows = pool.map(work, tasks, chunksize=1)
+    lines = report(rows)
+    lines += ["", f"Run time {time.time() - start:.0f} s with {arguments.workers} workers."]
+    text = "\n".join(lines) + "\n"
+    with open(arguments.out, "w") as handle:
+        handle.write(text)
+    print(text, end="")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("study", nargs="?", default="bounds", choices=("bounds", "sparse", "spacing"),
+                        help="bounds (the default) runs the search, clip and monitor studies")
     parser.add_argument("--out", default="build/model/study.txt")
     parser.add_argument("--workers", type=int, default=4)
     parser.add_argument("--steps", type=int, default=50000)
     parser.add_argument("--error-steps", type=int, default=200000)
     arguments = parser.parse_args()
+    if arguments.study != "bounds":
+        side_study(arguments)
+        return
     start = time.time()
 
     tasks = [(label, SEED + seed, steps, source)

@@ -320,3 +320,19 @@ typical-only SRAM views, so it is an estimate.
      - as released; 82 tracks on 65 edges
      - 0 in all five, SIGNOFF PASS in all five
      - released DEFs byte for byte those of release-3, speed grade's that of pass-90-2
+   * - `sparse-input-1 <sparse-input-1.rst>`_
+     - reference model only: bit errors at 12 dB with one valid step every 1 to 64 cycles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - BER 7.2e-4 dense, 2.0e-3 at one in 8, 1.3e-2 at one in 64
+   * - `erasure-spacing-1 <erasure-spacing-1.rst>`_
+     - reference model only: w1 to w3 of erased steps against the clean steps between them, noise-free and 14 dB
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none lost with 16 clean steps or more, 287 of 2,048 with 3 at 14 dB
