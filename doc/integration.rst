@@ -419,10 +419,18 @@ symbol that the block takes is the one at edge R+3. ``in_valid`` is ignored
 before that, and ``out_valid`` stays low while the core is in reset. The
 same holds on the ring: the first ring byte that counts is the one at the
 third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, and bytes
-before it are dropped. The core loads the ring's configuration four cycles
-after its own release, so the ring may be programmed before, during or
-after a core reset. After a reset of either domain the ring's status
-registers read 0 until the next window result arrives.
+before it are dropped. The node takes the first valid byte from there on as
+a frame header, so the chip must not let a frame cross the release of a ring
+reset (*Burwell-VD interface*, "Register ring"). The core loads the ring's
+configuration three edges after it takes its first symbol (slot 3 in the
+specification's "Data flow and pipeline"), so the ring may be programmed
+before, during or after a core reset.
+
+After a reset of either domain, ``GROWTH0``, ``RESULTS`` and bits 1:0 of
+``STATUS`` read 0 until the next window result arrives. ``GROWTH1`` and
+``GROWTH2`` return the bytes held by the last read of ``GROWTH0``, which a
+ring reset clears and a core reset keeps. A read of ``GROWTH0`` after a
+core reset holds the zeros of the cleared result.
 
 In ``test_mode`` both synchronizers are bypassed, so the tester controls
 every reset directly.
@@ -761,22 +769,29 @@ A ring frame is three ring bytes long, so two writes of ``WINDOW`` end at
 least 120 ns apart, and the first is loaded before the second. These bounds
 come from counting clock edges through the toggle's synchronizer and the
 erase pipeline, and they hold for the 12.5 ns core period. At a core period
-P the old setting holds up to E + 40 ns - 4P and the new one from
-E + 40 ns - 2P (interface description, "Erasure switch"). The bench's
+P within the range of the specification's clock table (8.9 to 20 ns) the old
+setting holds up to E + 40 ns - 4P and the new one from E + 40 ns - 2P
+(interface description, "Erasure switch"). The bench's
 ``switch_write`` run checks the switching step of a simulation without
 delays at eight ring phases, at core periods of 12.5, 11.111 and 10 ns
 (``bench-period-1``).
 
 Each reset acts on the bit as on the rest of the configuration:
 
-- A ring reset alone clears the ring's copy at once. The core's copy is 0 at
-  the latest 90 ns after the ring reset is released (R), so erased steps that
-  enter from R + 15 ns decode as the base, and those before may still be
-  forced.
+- A ring reset alone clears the ring's copy at once. The core sees the reset
+  through a synchronizer of its own and loads the defaults, ``ERASE_EN`` at
+  0 among them, on its third ``clk`` edge after ``ring_rst_n`` falls at F,
+  between F + 25 ns and F + 50 ns, while the ring is still in reset. Erased
+  steps that enter at F - 50 ns or earlier may still be forced, and those
+  from F - 25 ns on decode as the base. This holds wherever the reset falls
+  against the last configuration write. The core loads the defaults again
+  after the release, by R + 90 ns, where R is the ring edge at which the
+  node leaves reset, the second rising edge of ``ring_clk`` after
+  ``ring_rst_n`` rises.
 - A core reset alone clears the core's copy, and the ring keeps its own. The
-  core loads it again four ``clk`` cycles after its release, before the first
-  step taken after the release reaches the forcing stage, so every step after
-  a core reset decodes with the ring's setting.
+  core loads it again at its startup load, three ``clk`` edges after it takes
+  its first symbol, before that symbol reaches the forcing stage, so every
+  step after a core reset decodes with the ring's setting.
 - Both resets together leave both copies at 0.
 
 The change uses two spare flops of the ring node. ``u_ring_node.erase_enable``
@@ -857,9 +872,10 @@ routing, which then routes with no violation, and this stands in
    * - Throughput, one 4D symbol a cycle
      - 880 Mbit/s
      - 990 Mbit/s
-   * - Latency, ``in_valid`` to ``out_valid``
-     - 206 cycles
-     - 209 cycles
+   * - Latency, ``in_valid`` to ``out_valid``, launch edge of the step taken
+       on edge k
+     - 206 cycles, edge k + 206
+     - 209 cycles, edge k + 209
    * - Die
      - 2,629.82 x 1,648.32 um, 4,334,785 um2
      - 2,833.60 x 1,776.16 um, 5,032,927 um2
@@ -939,7 +955,9 @@ L reaches every erased step from L - 6T on. In nanoseconds the erasure
 switch follows the rule of "Erasure switch (``eco3``)" at a core period of
 11.111 ns. With E the rising edge of ``ring_clk`` that ends the data byte of
 a ``WINDOW`` write, the configuration toggle flips at E + 40 ns, and the core
-loads on its third edge after that:
+loads on its third edge after that. A ring reset is timed from the fall of
+``ring_rst_n`` at F and from R, the ring edge at which the node leaves reset
+(the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises):
 
 .. list-table::
    :header-rows: 1
@@ -959,12 +977,18 @@ loads on its third edge after that:
    * - Steps in between, which may take either value
      - two at most
      - two at most
-   * - Core's copy is 0 after a ring reset released at R
+   * - Core loads the defaults at a ring reset, ``ERASE_EN`` at 0
+     - F + 25 to F + 50 ns
+     - F + 22.2 to F + 44.4 ns
+   * - An erased step keeps the old ``ERASE_EN`` at a ring reset if it enters
+     - at F - 50 ns or earlier
+     - at F - 44.4 ns or earlier
+   * - An erased step decodes as the base at a ring reset if it enters
+     - at F - 25 ns or later
+     - at F - 22.2 ns or later
+   * - Core loads the defaults again after the ring reset
      - by R + 90 ns
      - by R + 84.4 ns
-   * - Erased steps decode as the base after that reset
-     - from R + 15 ns
-     - from R + 17.8 ns
    * - Window result (growth and flag) updated
      - one core cycle before the status toggle
      - two core cycles after the status toggle
@@ -991,6 +1015,13 @@ result registers of the ring node (``result_growth``, ``result_flag``,
 check, so the result has settled about 46 ns before the ring takes it. The
 shortest window (16 steps, 178 ns) is still longer than the 120 ns that the
 ring needs to take a result, so no result is lost.
+
+This order sets the speed grade's longest core period for window results.
+The result is settled when the ring takes it only while 2P + 11.111 ns stays
+below 80 ns, that is up to P = 34.4 ns. At longer periods the ring can take
+the growth and the flag of the window before, while ``RESULTS`` still counts
+every window. The configuration crossing limits the core period to 20 ns in
+any case (specification, "Clocks, resets and modes").
 
 .. figure-source: pass-90-2
 

@@ -3,7 +3,7 @@
 # Start database
 # START names the routed database that the change starts from, and
 # $build/synth.v is the synthesized netlist of the patched RTL, which gives
-# the names of the two new registers. No cell is added, removed, moved or
+# the names of the new registers. No cell is added, removed, moved or
 # resized: spare cells are rewired and the changed nets routed again, with
 # fill, taps and ties left where they are.
 set build $::env(BUILD)
@@ -310,11 +310,125 @@ foreach inst $keep_inverters {
   connect $inst A $forced
 }
 
+# Ring reset in the core domain
+# The ring node's group has one spare flop left, so the synchronizer and the
+# register after it are three of the monitor group's spares, which keep their
+# clock leaf and join the scan chain of a register on it. The reset comes from
+# the ring node's reset net at window[0]. The load's driver moves onto a new
+# net, and the ring node's last spare mux gives the old net the OR of that
+# load and the reset's first cycle, so that every load of the old net
+# (cfg_load and the copies of u_config_gate) stays as it is.
+set load_register [register u_ring_node.cfg_load]
+set load_net [pin_net $load_register D]
+set load_driver [driver $load_net]
+set ring_reset [pin_net $window RESET_B]
+set gate_loads 0
+foreach iterm [$load_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "GATE"} {
+    incr gate_loads
+    if {![string match *u_config_gate* [[$iterm getInst] getName]]} {
+      error "the load net [$load_net getName] opens [[$iterm getInst] getName], not a copy of u_config_gate"
+    }
+  }
+}
+if {$gate_loads == 0} {
+  error "the load net [$load_net getName] opens no copy of u_config_gate"
+}
+
+set sync_first [take_spare monitor sky130_fd_sc_hd__sdfrtp [list 1380000 835000]]
+set sync_last [take_spare monitor sky130_fd_sc_hd__sdfrtp [centre $sync_first]]
+set running_seen [take_spare monitor sky130_fd_sc_hd__sdfrtp [centre $sync_last]]
+set leaf [pin_net $sync_first CLK]
+foreach inst [list $sync_last $running_seen] {
+  if {[pin_net $inst CLK] ne $leaf} {
+    error "[$inst getName] is not on the clock leaf [$leaf getName] of [$sync_first getName]"
+  }
+}
+set chain_register ""
+set chain_distance inf
+foreach iterm [$leaf getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match u_align_monitor.* [$inst getName]]
+      && [$inst findITerm SCD] ne "NULL" && [distance [centre $inst] [centre $sync_first]] < $chain_distance} {
+    set chain_register $inst
+    set chain_distance [distance [centre $inst] [centre $sync_first]]
+  }
+}
+if {$chain_register eq ""} {
+  error "no monitor register with a scan input on the clock leaf [$leaf getName]"
+}
+
+# The monitor's registers on the leaf have no reset, so the core's reset
+# comes from the nearest register of the core domain that has one.
+set reset_register ""
+set reset_distance inf
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isSequential] && ![$inst isBlock] && [$inst findITerm RESET_B] ne "NULL"
+      && ![string match $scan(spare_prefix)* $name] && ![string match u_ring_node.* $name]
+      && ![string match *reset_sync* $name] && [distance [centre $inst] [centre $sync_first]] < $reset_distance} {
+    set reset_register $inst
+    set reset_distance [distance [centre $inst] [centre $sync_first]]
+  }
+}
+if {$reset_register eq ""} {
+  error "no register of the core domain with a reset"
+}
+puts "Load: net [$load_net getName] from [$load_driver getName], $gate_loads gate copies; ring reset [$ring_reset getName];\
+  leaf [$leaf getName], chain ahead of [plain [$chain_register getName]], core reset [[pin_net $reset_register RESET_B] getName]\
+  from [plain [$reset_register getName]]"
+
+set sync_stage [new_net {u_ring_node.u_ring_reset_core_sync.stage[0]}]
+set running_core [new_net u_ring_node.ring_running_core]
+set running_last [new_net u_ring_node.ring_running_seen]
+set chain_in [pin_net $chain_register SCD]
+foreach {inst data output scan_data} [list $sync_first $ring_reset $sync_stage $chain_in \
+    $sync_last $sync_stage $running_core $sync_stage $running_seen $running_core $running_last $running_core] {
+  connect $inst RESET_B [pin_net $reset_register RESET_B]
+  connect $inst SCE [pin_net $chain_register SCE]
+  connect $inst SCD $scan_data
+  connect $inst D $data
+  connect $inst Q $output
+}
+connect $chain_register SCD $running_last
+
+# The NOR gate may drive 86 fF at the slow corner, and the ring node's mux
+# stands about 0.9 mm away, so a spare mux with its select tied low repeats
+# the reset's first cycle from the monitor group.
+set seen_inverter [take_spare monitor sky130_fd_sc_hd__inv [centre $running_seen]]
+set begun_gate [take_spare monitor sky130_fd_sc_hd__nor2 [centre $running_seen]]
+set begun_repeater [take_spare monitor sky130_fd_sc_hd__mux2 [centre $begun_gate]]
+set load_mux [take_spare ring_node sky130_fd_sc_hd__mux2 [centre $load_driver]]
+set running_seen_n [new_net eco3_ring_running_seen_n]
+set begun_local [new_net eco3_ring_reset_begun]
+set begun [new_net u_ring_node.ring_reset_begun]
+set load_base [new_net eco3_config_load_base]
+connect $seen_inverter A $running_last
+connect $seen_inverter Y $running_seen_n
+connect $begun_gate A $running_core
+connect $begun_gate B $running_seen_n
+connect $begun_gate Y $begun_local
+connect $begun_repeater A0 $begun_local
+connect $begun_repeater X $begun
+set driver_pin ""
+foreach iterm [$load_driver getITerms] {
+  if {[$iterm isOutputSignal] && [$iterm getNet] eq $load_net} {
+    set driver_pin [[$iterm getMTerm] getName]
+  }
+}
+connect $load_driver $driver_pin $load_base
+connect $load_mux S $load_base
+connect $load_mux A1 $load_base
+connect $load_mux A0 $begun
+connect $load_mux X $load_net
+
 # Register names
 # The flops take the names of their registers in the netlist, so that the
 # constraints and the equivalence check find them. The start entry follows
 # the new name, so that the count sees the same cell in the same place.
-foreach {inst name} [list $ring_register u_ring_node.erase_enable $core_register u_ring_node.cfg_erase_enable] {
+foreach {inst name} [list $ring_register u_ring_node.erase_enable $core_register u_ring_node.cfg_erase_enable \
+    $sync_first {u_ring_node.u_ring_reset_core_sync.stage[0]} $sync_last {u_ring_node.u_ring_reset_core_sync.stage[1]} \
+    $running_seen u_ring_node.ring_running_seen] {
   set spare_name [$inst getName]
   $inst rename [escaped [netlist_register $name]]
   dict set start_instances [$inst getName] [dict get $start_instances $spare_name]
@@ -355,6 +469,9 @@ report_checks -path_delay max -through [get_nets u_ring_node.erase_enable] -grou
 report_checks -path_delay min -through [get_nets u_ring_node.erase_enable] -group_path_count 5 -fields {slew cap fanout} > $reports/ring_hold.rpt
 report_checks -path_delay max -through [get_nets eco3_read_data_4] -fields {slew cap fanout} > $reports/read_setup.rpt
 report_checks -path_delay min -to [get_cells {u_ring_node.erase_enable* u_ring_node.cfg_erase_enable* u_ring_node.window[0]* u_ring_node.cfg_threshold[8]*}] -group_path_count 5 -fields {slew cap fanout} > $reports/scan_hold.rpt
+report_checks -path_delay max -through [get_nets u_ring_node.ring_reset_begun] -fields {slew cap fanout} > $reports/ring_reset_setup.rpt
+report_checks -path_delay min -to [get_cells {u_ring_node.u_ring_reset_core_sync.stage[*]* u_ring_node.ring_running_seen*}] -group_path_count 5 -fields {slew cap fanout} > $reports/ring_reset_hold.rpt
+report_checks -path_delay max -to [get_cells {u_ring_node.u_ring_reset_core_sync.stage[0]*}] -fields {slew cap fanout} > $reports/ring_reset_crossing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
 # Count and hand-over

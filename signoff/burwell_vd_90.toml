@@ -89,16 +89,23 @@ stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset_sync.stage"]
+to = ["u_ring_node.u_ring_reset_core_sync.*"]
+modes = ["func"]
+reason = "The ring's synchronized reset also enters a two-flop bvd_sync in the core domain (u_ring_node.u_ring_reset_core_sync), so that the core loads the defaults that the ring holds while it is in reset."
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.erase_enable"]
-reason = "The ring holds the erasure switch with the window code, and the core loads it through the configuration's clock gate, which opens only after the configuration toggle has passed u_config_sync."
+reason = "The ring holds the erasure switch with the window code, and the core loads it through the configuration's clock gate, which opens only after the configuration toggle has passed u_config_sync or the ring's reset has passed u_ring_reset_core_sync."
 
 # Own bench of the speed grade
 [[extra_bench]]
 top = "burwell_vd_90_tb"
 files = ["burwell_vd_90/tb/read_clear_check.sv", "burwell_vd_90/tb/burwell_vd_90_tb.sv", "burwell_vd_90/tb/acs_compare_case.sv", "burwell_vd_90/tb/bvd_acs_unit_released.sv",
     "burwell_vd_90/tb/difference_case.sv", "burwell_vd_90/tb/switch_phases_case.sv", "burwell_vd_90/tb/start_case.sv",
-    "burwell_vd_90/tb/window_result_case.sv"]
+    "burwell_vd_90/tb/window_result_case.sv", "burwell_vd_90/tb/ring_flip_case.sv"]
 plusargs = ["+test=acs_compare +cases=build/burwell_vd_90/src/tests/cases/", "+test=differences +cases=build/burwell_vd_90/src/tests/cases/",
     "+test=switch_phases +cases=build/burwell_vd_90/src/tests/cases/", "+test=start +cases=build/burwell_vd_90/src/tests/cases/",
-    "+test=window_result +cases=build/burwell_vd_90/src/tests/cases/"]
+    "+test=window_result +cases=build/burwell_vd_90/src/tests/cases/", "+test=ring_flip +cases=build/burwell_vd_90/src/tests/cases/"]

@@ -85,13 +85,15 @@ set_max_delay 11.111 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Configuration, ring clock to core clock
-set configuration [get_cells {u_ring_node.u_config_sync.stage[0]* u_ring_node.cfg_window[*]* u_ring_node.cfg_threshold[*]*
-    u_ring_node.cfg_erase_enable*}]
+set configuration [get_cells {u_ring_node.u_config_sync.stage[0]* u_ring_node.u_ring_reset_core_sync.stage[0]*
+    u_ring_node.cfg_window[*]* u_ring_node.cfg_threshold[*]* u_ring_node.cfg_erase_enable*}]
 
 # The ring holds window, erase_enable and threshold a ring cycle before it flips
 # config_toggle, and the core loads them two core edges after the toggle
 # reaches u_config_sync. One core period (11.111 ns) on each path leaves the
-# held bits settled at least a core period ahead of the load.
+# held bits settled at least a core period ahead of the load. The ring's
+# synchronized reset enters u_ring_reset_core_sync as data under the same
+# bound, and the core loads the defaults two edges after it arrives.
 set_max_delay 11.111 -ignore_clock_latency -from [get_clocks ring_clk] -to $configuration
 # The held bits do not change near the loading edge, so no hold check applies.
 set_false_path -hold -from [get_clocks ring_clk] -to $configuration

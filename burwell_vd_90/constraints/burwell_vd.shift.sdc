@@ -66,8 +66,8 @@ set_max_delay 50.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Configuration, ring clock to core clock
-set configuration [get_cells {u_ring_node.u_config_sync.stage[0]* u_ring_node.cfg_window[*]* u_ring_node.cfg_threshold[*]*
-    u_ring_node.cfg_erase_enable*}]
+set configuration [get_cells {u_ring_node.u_config_sync.stage[0]* u_ring_node.u_ring_reset_core_sync.stage[0]*
+    u_ring_node.cfg_window[*]* u_ring_node.cfg_threshold[*]* u_ring_node.cfg_erase_enable*}]
 
 # Shift never uses these paths, but their data pins are still timed. We keep
 # the functional bound of one core period (11.111 ns).

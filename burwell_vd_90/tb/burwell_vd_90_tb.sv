@@ -3,7 +3,7 @@
 
 module burwell_vd_90_tb;
 
-  localparam int CaseCount = 5;
+  localparam int CaseCount = 6;
   localparam real RingHalfPeriod = 20.0;
   localparam real Skew = 1.0;
 
@@ -31,18 +31,27 @@ module burwell_vd_90_tb;
   logic window_ring_in_valid;
   logic [7:0] window_ring_in_data;
 
+  // So does the ring reset case, which also pulls ring_rst_n low.
+  bit flip_selected = $test$plusargs("test=ring_flip");
+  logic flip_ring_rst_n;
+  logic flip_in_valid;
+  logic [39:0] flip_in_data;
+  logic flip_in_erase;
+  logic flip_ring_in_valid;
+  logic [7:0] flip_ring_in_data;
+
   burwell_vd dut (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(window_selected ? window_in_valid : in_valid),
-    .in_data(window_selected ? window_in_data : in_data),
-    .in_erase(window_selected ? window_in_erase : in_erase),
+    .in_valid(window_selected ? window_in_valid : flip_selected ? flip_in_valid : in_valid),
+    .in_data(window_selected ? window_in_data : flip_selected ? flip_in_data : in_data),
+    .in_erase(window_selected ? window_in_erase : flip_selected ? flip_in_erase : in_erase),
     .out_valid(out_valid),
     .out_data(out_data),
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_rst_n),
-    .ring_in_valid(window_selected ? window_ring_in_valid : ring_in_valid),
-    .ring_in_data(window_selected ? window_ring_in_data : ring_in_data),
+    .ring_rst_n(ring_rst_n & flip_ring_rst_n),
+    .ring_in_valid(window_selected ? window_ring_in_valid : flip_selected ? flip_ring_in_valid : ring_in_valid),
+    .ring_in_data(window_selected ? window_ring_in_data : flip_selected ? flip_ring_in_data : ring_in_data),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .test_mode(1'b0),
@@ -68,19 +77,20 @@ module burwell_vd_90_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // The ring clock starts at an offset that no core edge shares. The switch
-  // and window cases may stretch one low phase to put a later ring edge at an
-  // exact time.
+  // The ring clock starts at an offset that no core edge shares. The switch,
+  // window and ring reset cases may stretch one low phase to put a later ring
+  // edge at an exact time.
   int ring_stretch_ps;
   int window_stretch_ps;
+  int flip_stretch_ps;
 
   initial begin
     ring_clk = 1'b0;
     #7.3;
     forever begin
       #(RingHalfPeriod) ring_clk = ~ring_clk;
-      if (!ring_clk && ring_stretch_ps + window_stretch_ps > 0)
-        #((ring_stretch_ps + window_stretch_ps) / 1000.0);
+      if (!ring_clk && ring_stretch_ps + window_stretch_ps + flip_stretch_ps > 0)
+        #((ring_stretch_ps + window_stretch_ps + flip_stretch_ps) / 1000.0);
     end
   end
 
@@ -154,9 +164,29 @@ module burwell_vd_90_tb;
     .ring_stretch_ps(window_stretch_ps)
   );
 
+  ring_flip_case u_ring_flip (
+    .clk(clk),
+    .done(done[5]),
+    .errors(errors[5]),
+    .ring_clk(ring_clk),
+    .rst_n(rst_n),
+    .ring_rst_n(ring_rst_n),
+    .flip_ring_rst_n(flip_ring_rst_n),
+    .in_valid(flip_in_valid),
+    .in_data(flip_in_data),
+    .in_erase(flip_in_erase),
+    .out_valid(out_valid),
+    .out_data(out_data),
+    .ring_in_valid(flip_ring_in_valid),
+    .ring_in_data(flip_ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .ring_stretch_ps(flip_stretch_ps)
+  );
+
   // Verdict
   string test_name;
-  string known [CaseCount] = '{"acs_compare", "differences", "switch_phases", "start", "window_result"};
+  string known [CaseCount] = '{"acs_compare", "differences", "switch_phases", "start", "window_result", "ring_flip"};
   int total_errors;
 
   function automatic int error_sum();
