@@ -339,8 +339,9 @@ SIGNOFF_JOBS ?= 6
 
 # The released layouts must come out byte for byte as released. The speed
 # grade shares the flow's scripts, so this shows that its settings reach no
-# released revision.
-RELEASED_DEFS = runs/release-3.sha256
+# released revision. The list holds the base, eco1 and eco2 as in release-3
+# and eco3 as laid out in eco3-2, written by sha256sum from the build.
+RELEASED_DEFS = runs/eco3-2.sha256
 
 released-defs:
 	@sha256sum --strict -c $(RELEASED_DEFS) || { echo "released-defs: a released final DEF differs from its release or is missing"; exit 1; }

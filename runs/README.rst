@@ -336,3 +336,19 @@ typical-only SRAM views, so it is an estimate.
      - n/a
      - n/a
      - none lost with 16 clean steps or more, 287 of 2,048 with 3 at 14 dB
+   * - `eco3-2 <eco3-2.rst>`_
+     - the ring reset in the core domain, in metal only on eco2-2 after the erasure switch (15 spares, 42 nets routed again, no cell added or moved); whole sign-off SIGNOFF PASS with the frozen table; own checks pass
+     - +0.109 (sign-off)
+     - 0
+     - +0.114 (sign-off)
+     - n/a
+     - 0 (KLayout deck), LVS clean
+     - same cells and places as eco2-2; utilization 44.5%
+   * - `pass-90-3 <pass-90-3.rst>`_
+     - speed grade laid out again from the netlist with the ring reset synchronizer; whole sign-off SIGNOFF PASS; own checks pass
+     - +0.29 (final, flow), +0.290 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - 324 tracks on 317 edges after the repairs
+     - 0 (router), sign-off DRC 0, no antenna violation
+     - 71,199 cells synthesized, 801,691 um2 routed, 43.2% of the free area, die 5,032,927 um2

@@ -49,28 +49,28 @@ burwell_vd-eco3,bench_throughput_mbps,880
 burwell_vd-eco3,cell_area_um2,527123
 burwell_vd-eco3,core_area_um2,4.2896e+06
 burwell_vd-eco3,die_area_um2,4.33478e+06
-burwell_vd-eco3,excepted_endpoints,3762
+burwell_vd-eco3,excepted_endpoints,3774
 burwell_vd-eco3,exceptions,16
 burwell_vd-eco3,hold_slack_ns,0.113952
 burwell_vd-eco3,max_delays_ns,62.5
 burwell_vd-eco3,period_ns,12.5
-burwell_vd-eco3,power_mw,212.764
-burwell_vd-eco3,setup_slack_ns,0.108675
-burwell_vd-eco3,synth_cells,49592
-burwell_vd-eco3,timed_endpoints,27170
-burwell_vd-eco3,wire_length_um,3.85885e+06
+burwell_vd-eco3,power_mw,212.766
+burwell_vd-eco3,setup_slack_ns,0.10905
+burwell_vd-eco3,synth_cells,48992
+burwell_vd-eco3,timed_endpoints,27188
+burwell_vd-eco3,wire_length_um,3.86068e+06
 burwell_vd_90,bench_latency_cycles,209
 burwell_vd_90,bench_throughput_mbps,990
-burwell_vd_90,cell_area_um2,782823
+burwell_vd_90,cell_area_um2,770684
 burwell_vd_90,core_area_um2,4.98423e+06
 burwell_vd_90,die_area_um2,5.03293e+06
-burwell_vd_90,excepted_endpoints,3850
+burwell_vd_90,excepted_endpoints,3862
 burwell_vd_90,exceptions,16
-burwell_vd_90,hold_slack_ns,0.102214
+burwell_vd_90,hold_slack_ns,0.094356
 burwell_vd_90,max_delays_ns,61.111
 burwell_vd_90,period_ns,11.111
-burwell_vd_90,power_mw,296.835
-burwell_vd_90,setup_slack_ns,0.540496
-burwell_vd_90,synth_cells,71751
-burwell_vd_90,timed_endpoints,38941
-burwell_vd_90,wire_length_um,6.13766e+06
+burwell_vd_90,power_mw,298.879
+burwell_vd_90,setup_slack_ns,0.28992
+burwell_vd_90,synth_cells,71199
+burwell_vd_90,timed_endpoints,39117
+burwell_vd_90,wire_length_um,6.45331e+06
