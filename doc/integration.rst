@@ -23,8 +23,8 @@ with ``signoff-5``) only in the repair buffers of the changes' own nets, since
 the change stages now judge their repairs on the same extraction as
 sign-off. The clock arrivals, timing-model arcs, abstracts and scan chains of
 ``eco1-2`` and ``eco2-2`` were measured on those layouts in ``clock-1``. The
-layout of ``eco3`` is built on ``eco2-2``, and its figures come from
-``eco3-1``.
+layout of ``eco3`` is ``eco3-2``, built on ``eco2-2``, and its figures come
+from that run.
 
 A fifth revision, the 90 MHz speed grade ``burwell_vd_90``, is ``eco3`` on
 an 11.111 ns core clock with a layout of its own. Its outline, pin
@@ -54,11 +54,11 @@ nearest to their limits:
      - 138.25 ps
      - 150 ps at most
 
-.. figure-source: release-2, eco3-1
+.. figure-source: release-2, eco3-2
 
 The first two functional changes pass too, ``eco1`` and ``eco2``, both in
 ``release-2`` (see "Revisions"), and the third change, ``eco3``, passes the
-whole sign-off in ``eco3-1``. The release is still not signed off as a
+whole sign-off in ``eco3-2``. The release is still not signed off as a
 whole, because ``signoff/pending`` lists two open items:
 
 - The global route of ``route-8``, on which the changes are built, leaves 6
@@ -81,10 +81,9 @@ whole, because ``signoff/pending`` lists two open items:
 The hand-off views are built by ``make views`` into ``build/flow/views``,
 and by ``make eco1-views``, ``make eco2-views`` and ``make eco3-views`` into
 the ``views`` folder of each change (``build/eco1/views`` and so on), from
-the layouts ``route-8``, ``eco1-2``, ``eco2-2`` and ``eco3-1``. Each
-folder holds the same set of files. The GDS of each of the first three is the
-one that its sign-off run judged, and that of ``eco3`` is the final GDS of
-``eco3-1``. The SPEF views, and the timing models
+the layouts ``route-8``, ``eco1-2``, ``eco2-2`` and ``eco3-2``. Each
+folder holds the same set of files. The GDS of each is the one that its
+sign-off run judged. The SPEF views, and the timing models
 built on them, come from OpenRCX as sign-off extracts, so they differ
 slightly from those of release 1.0, which took the router's extraction
 (run record ``extract-1``).
@@ -455,7 +454,7 @@ from ``scan_in[i]`` to ``scan_out[i]``, with no inversion along the chain.
 No chain crosses a clock domain. New flops of a functional change join the
 chain of their neighbours, so the chain lengths differ by revision.
 
-.. figure-source: route-8, eco1-2, eco2-2, eco3-1, clock-1, release-2
+.. figure-source: route-8, eco1-2, eco2-2, eco3-2, clock-1, release-2, pass-90-3
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +464,7 @@ chain of their neighbours, so the chain lengths differ by revision.
      - Base (``route-8``)
      - ``eco1`` (``eco1-2``)
      - ``eco2`` (``eco2-2``)
-     - ``eco3`` (``eco3-1``)
+     - ``eco3`` (``eco3-2``)
    * - 0
      - ``clk``
      - 737
@@ -484,18 +483,24 @@ chain of their neighbours, so the chain lengths differ by revision.
      - 744
      - 744
      - 744
-   * - 4 and 6
+   * - 4
      - ``clk``
-     - 738 each
-     - 738 each
-     - 738 each
-     - 738 each
+     - 738
+     - 738
+     - 738
+     - 741
    * - 5
      - ``clk``
      - 738
      - 738
      - 738
      - 739
+   * - 6
+     - ``clk``
+     - 738
+     - 738
+     - 738
+     - 738
    * - 7
      - ``ring_clk``
      - 111
@@ -505,8 +510,12 @@ chain of their neighbours, so the chain lengths differ by revision.
 
 The lengths are those that our floorplan check counts on each layout. Our
 scan shift run passed through every chain of the final netlist of the first
-three in ``release-2`` and of ``eco3`` in ``eco3-1``. The longest chain sets
-the shift length, 738 cycles in the base and 744 in the three changes.
+three in ``release-2`` and of ``eco3`` in ``eco3-2``. The longest chain sets
+the shift length, 738 cycles in the base and 744 in the three changes. The
+speed grade has chains of its own synthesis. In ``pass-90-3`` chains 0 and 3
+hold 1,122 flops, chains 1, 2, 4, 5 and 6 hold 1,123 and chain 7 holds 115,
+so it shifts for 1,123 cycles, and our scan shift run passed through every
+chain of its final netlist.
 
 In scan shift the tester holds ``test_mode`` and ``scan_en`` at 1 and runs
 both clocks at 20 MHz at most. ``scan_en`` is also the test enable of every
@@ -527,13 +536,13 @@ The SRAM macros come with typical Liberty only. Sign-off and the flow use
 those views at every corner, with a 10% derate on the macros' own delays.
 The following figures therefore rest on them and are estimates:
 
-.. figure-source: route-8, clock-1, eco3-1, signoff-3, signoff-4, signoff-5
+.. figure-source: route-8, clock-1, eco3-2, signoff-3, signoff-4, signoff-5
 
 - Every path into or out of a macro at the slow and fast corners.
 - The read data of a macro is held for only about 1 ns after the next rising
   edge, and the views have no arc for it. The margin of its capture
   registers (0.220 ns or more in all four layouts, ``clock-1`` and
-  ``eco3-1``) is a clock arrival margin and assumes that hold time.
+  ``eco3-2``) is a clock arrival margin and assumes that hold time.
 - The macros' power, from their typical views and the 8 mW per macro that
   the specification assumes, and with it the power and IR drop above. The
   macros make up 116.4 mW of that power in ``signoff-3``.
@@ -559,7 +568,7 @@ the chip is the erasure input, one status bit, the erasure switch, the timing
 models and, in ``eco2`` and ``eco3``, the reference register of the ring
 ports.
 
-.. figure-source: route-8, eco1-2, eco2-2, eco3-1, release-2
+.. figure-source: route-8, eco1-2, eco2-2, eco3-2, release-2
 
 .. list-table::
    :header-rows: 1
@@ -586,8 +595,8 @@ ports.
      - SIGNOFF PASS
    * - ``eco3``
      - ``WINDOW`` bit 4 (``ERASE_EN``) switches the erasures
-     - ``eco3-1``
-     - ``eco3-1``
+     - ``eco3-2``
+     - ``eco3-2``
      - PASS, 30 checks with the frozen table
 
 The changes add the frozen check to the base's checks. It compares each
@@ -596,7 +605,7 @@ logic, clock tree, placement, pins, pin order or outline beyond the cells
 that the change lists. The figures that the changes move are these, with
 those of the base given in the sections above:
 
-.. figure-source: eco1-2, eco2-2, eco3-1, release-2
+.. figure-source: eco1-2, eco2-2, eco3-2, release-2
 
 .. list-table::
    :header-rows: 1
@@ -604,7 +613,7 @@ those of the base given in the sections above:
    * - Figure
      - ``eco1-2`` (``release-2``)
      - ``eco2-2`` (``release-2``)
-     - ``eco3-1`` (``eco3-1``)
+     - ``eco3-2`` (``eco3-2``)
    * - Setup slack, slow corner
      - +0.111 ns
      - +0.111 ns
@@ -644,7 +653,7 @@ those of the base given in the sections above:
    * - Spare cells used, cells added
      - 75, 58
      - 28, 45
-     - 8, 0
+     - 15, 0
 
 In all three changes the worst setup path runs from a stage 5 metric
 register of the branch-metric unit (``u_branch_metric.stage5_metric[28]``)
@@ -794,54 +803,60 @@ Each reset acts on the bit as on the rest of the configuration:
   step after a core reset decodes with the ring's setting.
 - Both resets together leave both copies at 0.
 
-The change uses two spare flops of the ring node. ``u_ring_node.erase_enable``
-holds the ring's copy on ``ring_clk``, and ``u_ring_node.cfg_erase_enable``
-holds the core's copy on the gated ``clk`` leaf of the configuration. The
-path between them is part of the configuration crossing, which the
-constraints bound to one ``clk`` period with no hold check. Both SDC views
-name ``cfg_erase_enable`` in that bound, and so differ from those of
-``eco2`` there. The ring tree has 115 register pins and the ``clk`` tree
-5,180.
+The change uses five spare flops. Two of the ring node hold the switch.
+``u_ring_node.erase_enable`` holds the ring's copy on ``ring_clk``, and
+``u_ring_node.cfg_erase_enable`` holds the core's copy on the gated ``clk``
+leaf of the configuration. Three of the monitor group take the ring reset
+into the core, the two stages of ``u_ring_node.u_ring_reset_core_sync`` and
+``u_ring_node.ring_running_seen``, and keep the ``clk`` leaf that they had
+as spares. The paths from the ring domain into ``cfg_erase_enable`` and into
+the synchronizer's first stage are part of the configuration crossing,
+which the constraints bound to one ``clk`` period with no hold check. Both
+SDC views name ``cfg_erase_enable`` and ``u_ring_reset_core_sync.stage[0]``
+in that bound, and so differ from those of ``eco2`` there. The ring tree has
+115 register pins and the ``clk`` tree 5,180.
 
-.. figure-source: eco3-1
+.. figure-source: eco3-2
 
 For the chip, ``eco3`` differs from ``eco2`` in these views:
 
 - The SDC views refer the ring ports to ``u_ring_node.config_flip`` (see
   "Port timing").
-- The timing models have the same pins, arcs and pin capacitances as those of
-  ``eco2``. ``ring_in_data[4]``, which now also feeds the new ring flop, needs
-  up to 0.08 ns more setup time and 0.07 ns less hold time at the slow corner
-  (up to 4.20 ns of setup). Every other arc moves by 0.02 ns at most, and the
-  minimum ``ring_clk`` period stays at 9.8 ns.
+- The timing models have the same pins and arcs as those of ``eco2``, and
+  the same pin capacitances within 0.002 fF. ``ring_in_data[4]``, which now
+  also feeds the new ring flop, needs up to 0.10 ns more setup time and
+  0.08 ns less hold time at the slow corner (up to 4.21 ns of setup). Every
+  other arc moves by 0.05 ns at most, and the minimum ``ring_clk`` period
+  stays at 9.8 ns.
 - The abstract is the same as that of ``eco2``, byte for byte.
-- Scan chain 5 holds 739 flops and chain 7 holds 115, one more each (see
-  "Scan and test mode").
+- Scan chain 4 holds 741 flops, chain 5 holds 739 and chain 7 holds 115,
+  three, one and one more than in ``eco2`` (see "Scan and test mode").
 
-The earliest and latest arrivals of both clocks in ``eco3-1`` are those of
-``eco2-2`` at every corner, with and without OCV, to the picosecond. The
-latest ``clk`` pin is reached at 3.270 ns with OCV at the slow corner
-(3.114 ns nominal), and the latest ``ring_clk`` pin at 1.772 ns. Our own
-clock-tree check of ``eco3-1`` gives the same 3.270 ns and a smallest macro
-capture margin of 0.220 ns.
+The earliest and latest arrivals of both clocks in ``eco3-2`` are those of
+``eco2-2`` within 1 ps at every corner, with and without OCV. The latest
+``clk`` pin is reached at 3.270 ns with OCV at the slow corner (3.114 ns
+nominal), and the latest ``ring_clk`` pin at 1.772 ns. Our own clock-tree
+check of ``eco3-2`` gives the same 3.270 ns and a smallest macro capture
+margin of 0.220 ns.
 
-.. figure-source: eco3-1
+.. figure-source: eco3-2
 
-The layout ``eco3-1`` has every cell of ``eco2-2`` in the same place with
-the same master, the fill included. Eight spares are rewired: the two flops,
-three ``mux2_2`` of the ring node (the write and read multiplexers and a
-repeater), one ``inv_2`` of the monitor group and an ``inv_2`` and an
-``and2_2`` of the branch-metric group. The two flops are renamed to their
-registers, and 28 nets are routed again. The layers up to li1 are therefore
-those of ``eco2-2``, which we also compared in the GDS around every changed
-pin contact. The contacts from li1 to met1 (mcon) do change, with 22 removed
-and 29 added on the rerouted nets, as do met1 to met4 and their vias.
+The layout ``eco3-2`` has every cell of ``eco2-2`` in the same place with
+the same master, the fill included. Fifteen spares are taken into use. The
+ring node gives two flops and four ``mux2_2`` (the write and read
+multiplexers, a repeater and the OR into the configuration load), the
+monitor group three flops, a ``mux2_2`` as a repeater, two ``inv_2`` and a
+``nor2_2``, and the branch-metric group an ``inv_2`` and an ``and2_2``. The
+five flops are renamed to their registers, and 42 nets are routed again. The layers up to li1 are therefore those of ``eco2-2``, and a flat
+comparison of the two GDS files finds no difference on them. The contacts
+from li1 to met1 (mcon) do change, with 35 removed and 49 added on the
+rerouted nets, as do met1 to met4 and their vias.
 
 
 90 MHz speed grade
 ------------------
 
-.. figure-source: pass-90-2, eco3-1
+.. figure-source: pass-90-3, eco3-2
 
 ``burwell_vd_90`` is ``eco3`` on a 90 MHz core clock. ``clk`` runs at
 11.111 ns, the 360 Msym/s channel rate divided by four, and ``ring_clk``
@@ -850,12 +865,12 @@ does and keeps its ports, register map and pin edges, so the sections above
 hold for it unless this section says otherwise. Unlike the three changes it
 is laid out from its own synthesis, with its own outline, so its pin
 positions, supply straps, clock arrivals and views are its own. The
-figures below come from the closing layout of ``pass-90-2`` and from the
-sign-off run of that layout, which passes every check that applies (29
-checks pass and five have nothing to judge). Its global route leaves 82
-tracks over the adjusted capacity on 65 gcell edges before detailed
-routing, which then routes with no violation, and this stands in
-``signoff/pending`` beside the base's figure.
+figures below come from the layout of ``pass-90-3`` and from the sign-off
+run of that layout, which passes every check that applies (29 checks pass
+and five have nothing to judge). Its global route leaves 324 tracks over
+the adjusted capacity on 317 gcell edges after the repairs, before detailed
+routing, which then routes with no violation. This overflow is an open item
+of ``signoff/pending``, beside the base's figure.
 
 .. list-table::
    :header-rows: 1
@@ -885,14 +900,14 @@ routing, which then routes with no violation, and this stands in
 
 The three added cycles of latency are one register stage in the branch
 metric unit and two in the monitor's tree. Sign-off's workload run in
-``pass-90-2`` measures 990 Mbit/s and 209 cycles at 11.111 ns, against
+``pass-90-3`` measures 990 Mbit/s and 209 cycles at 11.111 ns, against
 limits of 990 Mbit/s and 290 cycles, and the die stays within the speed
 grade's goal of 5,071,000 um2.
 
 Outline and pins of the speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. figure-source: pass-90-2, eco3-1
+.. figure-source: pass-90-3, eco3-2
 
 The outline keeps the ratio of 1.60:1 and the macro arrangement of
 ``eco3``. The ten macros stand in the same rows, in the same order and with
@@ -903,12 +918,12 @@ floorplan places the pins in the same spans as before (the band on the west
 and east edges, the gap between SV0 and SV1 on the north edge and the gap
 between SV2 and SV3 on the south edge) and orders them anew within each
 span. The pin order therefore differs from that of ``eco3`` on every edge.
-On the north edge, for example, ``clk`` is the westernmost pin in ``eco3``
-(x = 1,324.57 um) and the easternmost in the speed grade
-(x = 1,386.21 um). The chip must take the pin positions from the speed
-grade's own abstract (``burwell_vd.lef``, 2,833.6 by 1,776.16 um in
-``release-5``). The spans below were read from the final DEF of the closing
-layout, which the abstract is written from.
+On the east edge, for example, ``out_valid`` is the fifth pin from the south
+in ``eco3`` (y = 816.34 um) and the northernmost in the speed grade
+(y = 1,246.10 um). The chip must take the pin positions from the speed
+grade's own abstract (``burwell_vd.lef``, 2,833.6 by 1,776.16 um, written
+from the layout of ``pass-90-3``). The spans below were read from the final
+DEF of that layout, which the abstract is written from.
 
 .. list-table::
    :header-rows: 1
@@ -922,17 +937,17 @@ layout, which the abstract is written from.
      - met3
      - ``in_valid``, ``in_data[39:0]``, ``in_erase`` (42)
      - y = 463.95 to 951.13
-     - y = 544.19 to 1,253.05
+     - y = 1,130.35 to 1,312.89
    * - East
      - met3
      - ``out_valid``, ``out_data[10:0]`` (12)
      - y = 579.55 to 1,087.13
-     - y = 1,206.51 to 1,240.81
+     - y = 1,206.51 to 1,246.25
    * - North
      - met2
      - clock, reset and ring pins (22)
      - x = 1,324.50 to 1,343.96
-     - x = 1,366.82 to 1,386.28
+     - x = 1,446.86 to 1,466.32
    * - South
      - met2
      - test pins (18)
@@ -993,14 +1008,16 @@ loads on its third edge after that. A ring reset is timed from the fall of
      - one core cycle before the status toggle
      - two core cycles after the status toggle
 
-.. figure-source: pass-90-2
+.. figure-source: pass-90-3
 
-The sign-off run of ``pass-90-2`` ran the ``switch_write`` and
+The sign-off run of ``pass-90-3`` ran the ``switch_write`` and
 ``switch_resets`` runs of ``eco3``'s testbench at 11.111 ns on the RTL and on
 the synthesized and routed netlists. It also ran the speed grade's own
 ``switch_phases`` case, which writes ``WINDOW`` at 16 phases of the ring
 edge against the core clock and tells the switching step apart from the
-steps before and after it (16 writes, 1,420 words checked, no error).
+steps before and after it (16 writes, 1,420 words checked, no error), and
+its ``ring_flip`` case, in which six ring resets fall just after a flip of
+the configuration toggle (2,124 words checked, no error).
 
 The window result is the one change of order at the boundary. In ``eco3``
 the core updates the growth and the flag a cycle before it flips the status
@@ -1023,7 +1040,7 @@ the growth and the flag of the window before, while ``RESULTS`` still counts
 every window. The configuration crossing limits the core period to 20 ns in
 any case (specification, "Clocks, resets and modes").
 
-.. figure-source: pass-90-2
+.. figure-source: pass-90-3
 
 The ``window_result`` case of the speed grade's own testbench
 (``burwell_vd_90/tb/window_result_case.sv``) checks this order. After each
@@ -1032,7 +1049,7 @@ with the ring edge after the toggle at 16 phases of the ring period, so that
 the ring takes the result 81.25 to 118.75 ns after the flip. Every window's
 growth differs from the one before it, so a stale result shows, and four
 rounds at different thresholds give runs of flagged windows, so the sticky
-bit is set and cleared again. In ``pass-90-2`` the case ran on the RTL in sign-off's
+bit is set and cleared again. In ``pass-90-3`` the case ran on the RTL in sign-off's
 coverage build at 11.111 ns and found no error at any phase.
 
 Port timing of the speed grade
@@ -1072,10 +1089,10 @@ the core period. These figures differ:
 Both SDC files refer the port delays to a register near the mean arrival of
 each tree, which the sign-off helper ``at_mean_arrival`` picks on the
 layout. Sign-off times each corner in a session of its own, so the register
-is chosen for each corner. In ``pass-90-2`` these were the registers and the
-mean arrivals of the trees:
+is chosen for each corner. In ``pass-90-3`` these were the registers and the
+mean arrivals of the trees, the same in both modes:
 
-.. figure-source: pass-90-2
+.. figure-source: pass-90-3
 
 .. list-table::
    :header-rows: 1
@@ -1086,29 +1103,30 @@ mean arrivals of the trees:
      - ``ring_clk`` reference
      - ``ring_clk`` mean (ns)
    * - slow
-     - ``u_traceback.g_reorder_group[1].steps[5][0]``
-     - 2.870
-     - ``u_ring_node.register_address[4]``
-     - 1.616
+     - ``u_branch_metric.stage2_sum[1318]``
+     - 2.911
+     - ``u_ring_node.growth_held[15]``
+     - 1.721
    * - typical
-     - ``u_branch_metric.stage2_sum[1503]``
-     - 1.580
-     - ``u_ring_node.threshold[0]``
-     - 0.892
+     - ``u_align_monitor.stage_1[29][1]``
+     - 1.599
+     - ``u_ring_node.growth_held[15]``
+     - 0.949
    * - fast
-     - ``u_acs_array.g_state[22].u_unit.metric[6]``
-     - 1.029
-     - ``u_ring_node.register_address[5]``
-     - 0.579
+     - ``u_branch_metric.stage2_sum[338]``
+     - 1.042
+     - ``u_ring_node.window[1]``
+     - 0.611
 
 The SDC views carry the register that their own session picks. In the
-views that ``release-5`` built, ``burwell_vd_func.sdc`` refers ``clk`` to
-``u_traceback.g_tag_group[20].entries[0]`` and ``ring_clk`` to
-``u_ring_node.flagged_count[0]``.
+views that ``make burwell_vd_90-views`` built from the layout of
+``pass-90-3``, both SDC files refer ``clk`` to
+``u_traceback.g_reorder_group[1].steps[4][0]`` and ``ring_clk`` to
+``u_ring_node.config_flip``.
 
-.. figure-source: pass-90-2
+.. figure-source: pass-90-3
 
-In ``pass-90-2`` every port budget is met in both modes at the three
+In ``pass-90-3`` every port budget is met in both modes at the three
 corners. The smallest margins of each group are these, for setup at the
 slow corner and for hold at the fast one:
 
@@ -1121,45 +1139,49 @@ slow corner and for hold at the fast one:
      - Hold margin (ns)
    * - ``in_valid``, ``in_data``, ``in_erase``
      - functional
-     - 3.207 (``in_erase``)
-     - 0.133 (``in_data[0]``)
+     - 2.830 (``in_valid``)
+     - 0.131 (``in_data[28]``)
    * - ``out_valid``, ``out_data``
      - functional
-     - 3.934 (``out_data[6]``)
-     - 0.289 (``out_data[7]``)
+     - 3.720 (``out_data[1]``)
+     - 0.242 (``out_data[7]``)
    * - ``ring_in_valid``, ``ring_in_data``
      - functional
-     - 17.345 (``ring_in_valid``)
-     - 0.168 (``ring_in_valid``)
+     - 17.124 (``ring_in_data[2]``)
+     - 0.275 (``ring_in_valid``)
    * - ``ring_out_valid``, ``ring_out_data``
      - functional
-     - 20.311 (``ring_out_data[7]``)
-     - 0.193 (``ring_out_valid``)
+     - 20.503 (``ring_out_data[0]``)
+     - 0.353 (``ring_out_valid``)
    * - ``test_mode``, ``scan_en``, ``scan_in``
      - functional
-     - 2.584 (``scan_in[2]``)
-     - 0.131 (``scan_in[3]``)
+     - 4.003 (``scan_in[1]``)
+     - 0.135 (``scan_in[6]``)
    * - ``scan_out``
      - functional
-     - 2.289 (``scan_out[0]``)
-     - 0.287 (``scan_out[4]``)
+     - 1.232 (``scan_out[2]``)
+     - 0.310 (``scan_out[3]``)
    * - ``rst_n``, ``ring_rst_n`` (bound of 11.111 ns)
      - functional
-     - 1.098 (``rst_n``)
+     - 1.294 (``rst_n``)
      - not checked
-   * - Every input
+   * - Every input but the resets
      - scan shift
-     - 20.845 (``ring_in_valid``)
-     - 0.131 (``scan_in[3]``)
+     - 20.624 (``ring_in_data[2]``)
+     - 0.131 (``in_data[28]``)
+   * - ``rst_n``, ``ring_rst_n``
+     - scan shift
+     - 14.166 (``rst_n``, recovery)
+     - not checked
    * - Every output
      - scan shift
-     - 20.815 (``scan_out[7]``)
-     - 0.193 (``ring_out_valid``)
+     - 19.036 (``scan_out[7]``)
+     - 0.242 (``out_data[7]``)
 
 The port registers of each clock lie within the skew that sign-off allows
 around the tree's mean arrival, with the largest spread at the slow corner:
 
-.. figure-source: pass-90-2, eco3-1
+.. figure-source: pass-90-3, eco3-2
 
 .. list-table::
    :header-rows: 1
@@ -1171,18 +1193,76 @@ around the tree's mean arrival, with the largest spread at the slow corner:
      - Allowed, functional and shift mode (ns)
    * - ``clk``
      - 68
-     - 2.870
-     - 0.365 (``input_erase``)
+     - 2.911
+     - 0.401 (``u_output.out_data[7]``)
      - 0.5 and 1.5
    * - ``ring_clk``
      - 70
-     - 1.616
-     - 0.106 (``u_ring_node.ring_out_valid``)
+     - 1.721
+     - 0.091 (``u_ring_node.ring_out_valid``)
      - 1.2 and 1.5
 
-The spread is larger than in ``eco3`` (0.255 ns on ``clk`` and 0.092 ns on
-``ring_clk`` in ``eco3-1``), and at the typical and fast corners it is
-0.174 and 0.102 ns on ``clk``.
+On ``clk`` the spread is larger than in ``eco3`` (0.255 ns in ``eco3-2``),
+and on ``ring_clk`` it is about the same (0.092 ns). At the typical and fast
+corners it is 0.197 and 0.112 ns on ``clk``.
+
+.. figure-source: pass-90-3
+
+The speed grade's clock arrivals are its own as well. The table gives the
+earliest and latest arrival over every register and macro clock pin of each
+clock (7,879 register and 20 macro pins of ``clk`` and 115 register pins of
+``ring_clk``), measured with ``scripts/clock_insertion.tcl`` on the final
+layout of ``pass-90-3`` as for the base (see "Clocks"). The latest pin is
+reached at 3.449 ns with OCV at the slow corner
+(``u_branch_metric.stage1_m2a[23]``), 0.051 ns inside the 3.5 ns limit. Our
+own clock-tree check gives the same figure, with the capture registers of
+every macro 0.240 ns or more ahead of its clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest (ns)
+     - Latest (ns)
+     - Earliest with OCV (ns)
+     - Latest with OCV (ns)
+   * - ``clk``
+     - slow
+     - 1.980
+     - 3.285
+     - 1.881
+     - 3.449
+   * - ``clk``
+     - typical
+     - 1.105
+     - 1.802
+     - 1.049
+     - 1.892
+   * - ``clk``
+     - fast
+     - 0.744
+     - 1.168
+     - 0.707
+     - 1.227
+   * - ``ring_clk``
+     - slow
+     - 1.290
+     - 1.739
+     - 1.225
+     - 1.826
+   * - ``ring_clk``
+     - typical
+     - 0.715
+     - 0.962
+     - 0.679
+     - 1.010
+   * - ``ring_clk``
+     - fast
+     - 0.474
+     - 0.620
+     - 0.450
+     - 0.651
 
 Hand-off views of the speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1226,7 +1306,7 @@ model. Each session leaves its log in the same folder.
 Power by unit and kind
 ~~~~~~~~~~~~~~~~~~~~~~
 
-.. figure-source: route-8, pass-90-2
+.. figure-source: route-8, pass-90-3
 
 Most of the block's power on the workload goes to the SRAM macros and to the
 units of the trellis. In the base, 116.4 mW of the 212.2 mW are the ten
@@ -1238,14 +1318,14 @@ their macros. The branch metric unit (35.2 mW) and the ACS array (34.7 mW)
 come next, every other unit takes less than 5 mW, and the top of the clock
 tree, which serves several units, takes 7.9 mW.
 
-The speed grade takes 296.8 mW, 84.6 mW (40%) more than the base. The
+The speed grade takes 298.9 mW, 86.7 mW (41%) more than the base. The
 macros' own views grow with the clock, from 36.4 to 40.9 mW, and the assumed
-80 mW stay. The standard cells grow from 95.8 to 175.9 mW, a factor of 1.125
-from the clock and 1.63 from the larger netlist, which holds 88,804 cells
-without fill and taps against 57,098 in the base. Of the growth, 66 mW lie
-in the branch metric unit (75.8 mW), with its extra register stage and the
+80 mW stay. The standard cells grow from 95.8 to 177.9 mW, a factor of 1.125
+from the clock and 1.65 from the larger netlist, which holds 86,010 cells
+without fill and taps against 57,098 in the base. Of the growth, 67 mW lie
+in the branch metric unit (79.2 mW), with its extra register stage and the
 branch-metric differences that it forms for the ACS compare, and in the ACS
-array (60.4 mW). The clock tree grows from 21.3 to 37.6 mW.
+array (58.1 mW). The clock tree grows from 21.3 to 38.6 mW.
 
 .. list-table:: Power by kind, workload, typical corner
    :header-rows: 1
@@ -1258,32 +1338,32 @@ array (60.4 mW). The clock tree grows from 21.3 to 37.6 mW.
    * - Clock tree
      - 21.31
      - 10.0%
-     - 37.62
-     - 12.7%
+     - 38.61
+     - 12.9%
    * - Registers
      - 24.04
      - 11.3%
-     - 40.09
+     - 40.38
      - 13.5%
    * - Logic
      - 50.46
      - 23.8%
-     - 98.20
+     - 98.94
      - 33.1%
    * - Macros
      - 116.39
      - 54.8%
-     - 120.93
-     - 40.7%
+     - 120.94
+     - 40.5%
    * - Of which assumed, 8 mW a macro
      - 80.00
      - 37.7%
      - 80.00
-     - 27.0%
+     - 26.8%
    * - Total
      - 212.21
      - 100.0%
-     - 296.84
+     - 298.88
      - 100.0%
 
 The figures come from sign-off's power check of each final layout. It
@@ -1297,7 +1377,7 @@ recomputed. Its totals equal sign-off's ``power_mw`` to the microwatt, and
 its four kinds equal sign-off's own clock, sequential, combinational and
 macro figures. The clock tree is every cell that a clock net drives on the
 way from the clock ports to the register and macro clock pins, clock gates
-included (1,197 cells in the base and 2,156 in the speed grade, the same
+included (1,197 cells in the base and 2,234 in the speed grade, the same
 cells as sign-off's clock group).
 
 The split gives each instance to a top-level unit. Registers, macros, clock
@@ -1310,7 +1390,7 @@ backward in the same way. Logic between two units therefore counts with the
 unit whose registers capture its result. A clock buffer goes to the unit
 that it clocks when every register, macro and gate below it belongs to that
 unit, and to the shared row otherwise. Connectivity places 49.1 mW of the
-base's instance power and 106.3 mW of the speed grade's. The nine cells
+base's instance power and 104.3 mW of the speed grade's. The nine cells
 left unattributed are a tie cell and eight buffers without a load, at no
 measurable power.
 
@@ -1448,69 +1528,62 @@ measurable power.
      - Clock (mW)
      - Total (mW)
      - Share
-   * - ``u_traceback``
-     - 4.19
-     - 2.50
-     - 68.90
-     - 2.99
-     - 78.57
-     - 26.5%
    * - ``u_branch_metric``
-     - 37.32
-     - 23.81
+     - 39.07
+     - 24.60
      -
-     - 14.69
-     - 75.83
-     - 25.5%
+     - 15.52
+     - 79.19
+     - 26.5%
+   * - ``u_traceback``
+     - 4.44
+     - 2.51
+     - 68.90
+     - 3.20
+     - 79.05
+     - 26.4%
    * - ``u_acs_array``
-     - 50.28
-     - 6.33
+     - 47.42
+     - 6.07
      -
-     - 3.76
-     - 60.37
-     - 20.3%
+     - 4.63
+     - 58.12
+     - 19.4%
    * - ``u_pt_delay``
-     - 1.28
+     - 1.68
      - 0.80
      - 52.03
-     - 0.89
-     - 55.01
-     - 18.5%
+     - 0.99
+     - 55.50
+     - 18.6%
    * - ``u_align_monitor``
-     - 3.77
-     - 4.03
+     - 4.54
+     - 3.81
      -
-     - 1.45
-     - 9.25
-     - 3.1%
+     - 1.44
+     - 9.79
+     - 3.3%
    * - ``u_symbol_metric``
-     - 0.57
+     - 0.94
      - 1.76
      -
-     - 0.55
-     - 2.88
+     - 0.43
+     - 3.12
      - 1.0%
    * - ``u_output``
      - 0.66
-     - 0.17
+     - 0.19
      -
-     - 0.11
-     - 0.94
+     - 0.03
+     - 0.89
      - 0.3%
    * - ``u_ring_node``
      - 0.03
-     - 0.17
+     - 0.18
      -
      - 0.10
-     - 0.29
+     - 0.31
      - 0.1%
-   * - ``u_ring_reset_sync``
-     - 0.00
-     - 0.00
-     -
-     - 0.01
-     - 0.01
-     - 0.0%
    * - ``u_core_reset_sync``
      - 0.00
      - 0.01
@@ -1518,27 +1591,34 @@ measurable power.
      -
      - 0.01
      - 0.0%
-   * - Top level
-     - 0.10
-     - 0.43
+   * - ``u_ring_reset_sync``
+     - 0.00
+     - 0.00
      -
-     - 0.04
+     - 0.00
+     - 0.01
+     - 0.0%
+   * - Top level
+     - 0.16
+     - 0.36
+     -
+     - 0.05
      - 0.57
      - 0.2%
    * - Spare cells
      - 0.00
      - 0.09
      -
-     - 0.02
-     - 0.10
+     - 0.03
+     - 0.12
      - 0.0%
    * - Clock tree, shared
      - 0.00
      -
      -
-     - 13.00
-     - 13.00
-     - 4.4%
+     - 12.20
+     - 12.20
+     - 4.1%
    * - No signal pins (taps, fill)
      - 0.00
      -
@@ -1554,11 +1634,11 @@ measurable power.
      - 0.00
      - 0.0%
    * - Total
-     - 98.20
-     - 40.09
-     - 120.93
-     - 37.62
-     - 296.84
+     - 98.94
+     - 40.38
+     - 120.94
+     - 38.61
+     - 298.88
      - 100.0%
 
 What the split does not show:
@@ -1576,8 +1656,8 @@ What the split does not show:
 - Power by wire. A net's switching power belongs to the cell that drives
   it. Repair buffers on the nets between units count with the unit that
   they feed. The opposite rule (the unit that drives them) would move
-  6.5 mW of the speed grade's logic to the branch metric unit, most of it
-  from the ACS array.
+  6.7 mW of the speed grade's logic to the branch metric unit on balance,
+  most of it from the ACS array.
 - Other traffic and corners. Every figure holds for the workload at the
   typical corner. Leakage there is 0.13 mW, nearly all of it the macros'.
 
@@ -1593,9 +1673,9 @@ What the split does not show:
      - the power check alone (``signoff run signoff/burwell_vd.toml --only power``)
      - pass, 212.2 mW (as in ``release-4``), workload of 160,688 ns at 12.5 ns
    * - ``burwell_vd_90``
-     - closing layout of ``pass-90-2``, ``build/burwell_vd_90/final.def`` (SHA-256 ea858701...)
-     - the whole sign-off of ``pass-90-2`` (SIGNOFF PASS)
-     - pass, 296.8 mW, workload of 144,168 ns at 11.111 ns
+     - layout of ``pass-90-3``, ``build/burwell_vd_90/final.def`` (SHA-256 614e6a9f...)
+     - the whole sign-off of ``pass-90-3`` (SIGNOFF PASS)
+     - pass, 298.9 mW, workload of 144,168 ns at 11.111 ns
 
 To split a layout again, run the script on its sign-off output folder and
 final DEF with the kit's LEF files and the revision's limits, for example::

@@ -10,8 +10,11 @@ configuration and status.
 
 A 90 MHz speed grade, `burwell_vd_90`, runs the same decoder (with the
 erasure switch) at 990 Mbit/s. It has RTL of its own, is laid out from its
-own synthesis and is signed off. Release 1.3 ships it beside the four
-released revisions, whose layouts stay byte for byte those of release 1.2.
+own synthesis and is signed off. Release 1.4 mends a ring reset that the
+core of `eco3` and of the speed grade could miss: both now load the
+defaults at every ring reset. `eco3` is built again in metal only, the speed
+grade is laid out again, and both are signed off. The base, `eco1` and
+`eco2` keep the layouts of release 1.2, byte for byte.
 
 ![Routed layout](doc/images/burwell_vd_layout.png)
 
@@ -20,17 +23,21 @@ macros in rows along the north and south edges, the front end and the ACS
 array in the band between them, and SV4 and SV5 at its east end (picture of
 `build/flow/final.def` from `scripts/layout_picture.tcl`, run `route-8`).
 
-## Release 1.3
+## Release 1.4
 
 | Revision | Contents | Layout | Sign-off |
 | --- | --- | --- | --- |
 | base | the frozen design (RTL freeze, specification) | `route-8`, `make final` | **SIGNOFF PASS**, 30 checks |
 | eco1 | base plus erasures (`eco/eco1.patch`) | `eco1-2`, `make eco1` on the routed base | **SIGNOFF PASS**, 31 checks with the frozen table |
 | eco2 | eco1 plus the sticky status bit (`eco/eco2.patch`) | `eco2-2`, `make eco2` on the routed eco1 | **SIGNOFF PASS**, 31 checks with the frozen table |
-| eco3 | eco2 plus the erasure switch, `WINDOW` bit 4 (`eco/eco3.patch`), in metal only | `eco3-1`, `make eco3` on the routed eco2 | **SIGNOFF PASS**, 31 checks with the frozen table (`base_layers` kept) |
-| burwell_vd_90 | eco3 at 90 MHz, RTL of its own (`burwell_vd_90/`) | `pass-90-2`, `make burwell_vd_90` | **SIGNOFF PASS**, 29 checks |
+| eco3 | eco2 plus the erasure switch, `WINDOW` bit 4, and the ring reset in the core domain (`eco/eco3.patch`), in metal only | `eco3-2`, `make eco3` on the routed eco2 | **SIGNOFF PASS**, 30 checks with the frozen table (`base_layers` kept) |
+| burwell_vd_90 | eco3 at 90 MHz, RTL of its own (`burwell_vd_90/`) | `pass-90-3`, `make burwell_vd_90` | **SIGNOFF PASS**, 29 checks |
 
-The sign-off column is that of the release run, `release-5` (below). What
+The sign-off column of the base, `eco1` and `eco2` is that of the release
+run `release-5` (below), and those of `eco3` and the speed grade are their
+whole sign-off runs in `eco3-2` and `pass-90-3` (commit bcddf9c), after
+which the lock, design, bench, coverage, mutant and gate-level checks ran
+again on both with the bench of commit 69a01cb. What
 stays open is in `signoff/pending`, each row with its reason and attempts:
 the global route's overflow before detailed routing (own target, every
 revision) and the monitor's carrier-phase flag (specification). Neither is a
@@ -48,14 +55,16 @@ model, come from `eco3`'s copy, checked by checksum (`burwell_vd_90/README.rst`,
 differences formed a cycle early, the branch metric unit has one register
 stage more, and the monitor's tree five stages. The window result now
 changes two core cycles after the status toggle, which the ring takes at
-least 80 ns after the flip. Its RTL is frozen at commit 2dea8d3.
+least 80 ns after the flip. Its own modules are frozen at commit 2dea8d3,
+and its ring node is `eco3`'s, with the ring reset synchronizer of commit
+bcddf9c.
 
 ![Speed grade layout](runs/images/burwell_vd_90_layout.png)
 
 The routed speed grade, 2,834 by 1,776 um: macros as in the base, the wider
 front end (560 um) and eight ACS columns of 133.1 um in the band (picture of
 `build/burwell_vd_90/final.def` from `scripts/layout_picture.tcl`, run
-`pass-90-2`).
+`pass-90-3`).
 
 Every SRAM input but the clocks has a buffer in the nearest row across the
 halo from its pin, so no long route ends at a macro pin (558 pins). That
@@ -65,57 +74,62 @@ credits the driver's diffusion to a macro pin on met4 where sign-off's check
 does not (`pass-90-2`). The outline is sized from the frozen netlist's
 routed cell area at 44%.
 
-| Target (speed grade), sign-off of `pass-90-2` (layout of commit acd720c), again in `release-5` (commit 92c0543) | Limit | burwell_vd_90 |
+| Target (speed grade), sign-off of `pass-90-3` (layout of commit bcddf9c) | Limit | burwell_vd_90 |
 | --- | --- | --- |
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 11.111 ns, slack >= 0 | +0.540 ns |
-| Hold at every corner, both modes | slack >= 0 | +0.102 ns (ff) |
-| Scan shift, setup | 50 ns | +8.231 ns |
-| Port budgets, port skew, clock-pin slew (typical) | as locked, 150 ps | met, 0.365 ns, 135.1 ps |
-| Clock insertion at every flop and macro pin, slow corner (own check) | 3.5 ns | 3.369 ns, mean 2.870 ns (sign-off) |
-| No capture register clocked after its macro (own check) | margin >= 0 | 0.222 ns or more |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 11.111 ns, slack >= 0 | +0.290 ns |
+| Hold at every corner, both modes | slack >= 0 | +0.094 ns (ff) |
+| Scan shift, setup | 50 ns | +8.629 ns |
+| Port budgets, port skew, clock-pin slew (typical) | as locked, 150 ps | met, 0.401 ns, 137.7 ps |
+| Clock insertion at every flop and macro pin, slow corner (own check) | 3.5 ns | 3.449 ns, mean 2.911 ns (sign-off) |
+| No capture register clocked after its macro (own check) | margin >= 0 | 0.240 ns or more |
 | Throughput, latency | 990 Mbit/s, 290 cycles | 990 Mbit/s, 209 cycles |
-| Cells | 126,000 | 71,751 synthesized |
+| Cells | 126,000 | 71,199 synthesized |
 | Die area (outline goal) | at most 5,071,000 um2 | 5,032,927 um2, 2,833.6 x 1,776.2 um (1.60:1) |
-| Utilization of the area left by macros and halos (own check) | 44% | 43.9% (813,831 um2 routed) |
-| Static IR drop per rail | 3% | 0.56% (10.16 mV) |
-| Power, workload, typical corner | none | 296.8 mW |
+| Utilization of the area left by macros and halos (own check) | 44% | 43.2% (801,691 um2 routed) |
+| Static IR drop per rail | 3% | 0.57% (10.29 mV) |
+| Power, workload, typical corner | none | 298.9 mW |
 | Antennas | none | none |
 | DRC, LVS, electrical | clean | 0 markers, clean, 19 of 19 |
 | Bench coverage (lines, branches) | 90% | 100%, 100% |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 100%, 100% |
-| Global route over the adjusted capacity (own target) | none | 82 tracks on 65 edges after the repairs (open) |
+| Global route over the adjusted capacity (own target) | none | 324 tracks on 317 edges after the repairs (open) |
 
-The release run rebuilt the same final DEF and gave the same figures, and
-its own checks of the speed grade passed (insertion 3.369 ns, utilization
-43.9%). `eco3`'s twelve bench
-runs pass on the speed grade's RTL at 11.111 ns and, in sign-off, on its
-synthesized and routed netlists. The speed grade's own bench has five runs:
-the new ACS unit against the released one over 1,468,480 steps, the
-branch-metric differences and every erased step, the erasure switch at 16
-phases of the ring against the core clock (telling steps 1, 2 and 3 apart),
-the traceback start against the model at every page end, and the window
-result read over the ring after each toggle at 16 ring phases. A check
-bound into the traceback holds the survivor reads against the writes every
-cycle from reset. Each was seen to fail on hand-made mutants (`pass-90-2`).
+The new synthesis maps the design with 552 cells fewer than that of
+`pass-90-2` (the old RTL gives the old count with the same script), and the
+layout from it has less setup slack (+0.290 against +0.540 ns) and more
+global-route overflow (324 against 82 tracks), with the same flow and
+settings (`pass-90-3`). `eco3`'s twelve bench runs pass on the speed
+grade's RTL at 11.111 ns and, in sign-off, on its synthesized and routed
+netlists. The speed grade's own bench has six runs: the new ACS unit
+against the released one over 1,468,480 steps, the branch-metric
+differences and every erased step, the erasure switch at 16 phases of the
+ring against the core clock (telling steps 1, 2 and 3 apart), the traceback
+start against the model at every page end, the window result read over the
+ring after each toggle at 16 ring phases, and six ring resets 1 ns after a
+configuration toggle flip. A check bound into the traceback holds the
+survivor reads against the writes every cycle from reset. Each was seen to
+fail on hand-made mutants or on the old ring node (`pass-90-2`,
+`pass-90-3`).
 
 Open for the speed grade:
 
-- Global route: 82 tracks over the adjusted capacity on 65 edges after the
-  repairs (51 in the first pass), most of them horizontal in the south-east
-  corner of the ACS array and the halo above SV3, where the routes to the
-  buffered inputs of SV3 and SV4 meet the traffic to the back end. Three
-  attempts (measured layer adjustments, a narrower front end) gave more;
-  detailed routing is clean (`signoff/pending`).
+- Global route: 324 tracks over the adjusted capacity on 317 edges after
+  the repairs, almost all horizontal over the array's middle and south
+  north-west of SV3 (`pass-90-3`). The netlist of `pass-90-2` gave 82 on
+  65, and three attempts on it (measured layer adjustments, a narrower
+  front end) gave more. Detailed routing is clean (`signoff/pending`).
 - The ACS unit's own timing check (`make burwell_vd_90-acs-unit-timing`)
   misses on its metric and pointer paths in the unit-alone model (-0.087
   and -0.156 ns) while the placed array meets.
-- The skew groups keep a residual of 0.51 to 0.54 ns over the planned 0.45
-  ns; every endpoint of the three groups meets by 1.0 ns or more at the
+- The skew groups keep a residual of 0.51 to 0.53 ns over the planned 0.45
+  ns; every endpoint of the three groups meets by 0.8 ns or more at the
   tree.
+- The latest clock pin is 51 ps inside the 3.5 ns of our own check.
 - Bench weaknesses: the check bound into the traceback does not run in
   sign-off's mutant builds or on netlists, the start case tells offsets 62
-  and 63 apart only on its added pages, and the speed grade's own bench is
-  not run on netlists.
+  and 63 apart only on its added pages, the speed grade's own bench is not
+  run on netlists, and the timing self-checks of its `ring_flip` run (where
+  the flip and the load fall) were not seen to fail on a bad input.
 - Seen by reading `flow/views.tcl`, not yet checked: the port reference
   register of the SDC views is picked before the SPEF is read, and the
   functional SDC view carries `set_drive 0` beside the `buf_4` driving
@@ -129,16 +143,28 @@ by unit and kind, and the hand-off views that `make views` writes in
 ## Released revisions
 
 Release 1.2.1 held four revisions of the block, each laid out and run
-through the whole sign-off on its own, and release 1.3 ships them
-unchanged (table above). Every functional change lives in the revision
-named beside it and in each revision after it. The layouts are those of
-release 1.2, byte for byte.
+through the whole sign-off on its own. Release 1.4 ships the base, `eco1`
+and `eco2` unchanged, with the layouts of release 1.2 byte for byte, and
+`eco3` with the ring reset mended (table above). Every functional change
+lives in the revision named beside it and in each revision after it.
+
+At a ring reset the node clears its configuration toggle at once. In the
+base, `eco1` and `eco2` the core learns of the reset only from that toggle:
+it loads the defaults during the reset if it last sampled the toggle at 1,
+and otherwise keeps its own window code and threshold until the load after
+the release, which also happens when the toggle flipped to 1 less than a
+core cycle before the reset. Their interface descriptions say so. In
+`eco3` and the speed grade the ring's reset also enters the core domain
+through a synchronizer of its own, so the core loads the defaults,
+`ERASE_EN` at 0 among them, on its third edge after `ring_rst_n` falls at
+every ring reset, and again after the release (`eco3-2`).
 
 The erasure switch makes the forcing of `eco1` depend on a ring bit,
 `ERASE_EN` (reset 0, so erased steps decode as the base until it is set),
 which the core takes with the configuration load. It is built on `eco2`'s
-routed database from eight spare cells and 28 rerouted nets: no cell is
-added, removed, moved or resized, fill, taps and ties stay, and sign-off's
+routed database from fifteen spare cells and 42 rerouted nets, the ring
+reset's synchronizer among them: no cell is added, removed, moved or
+resized, fill, taps and ties stay, and sign-off's
 frozen check keeps `base_layers` against `eco2`'s final DEF, so the next
 stepping reuses every mask up to li1 (the li1-to-met1 contacts and the
 metals change). Its plan was reviewed before any RTL (design review,
@@ -146,10 +172,11 @@ findings 28 to 36; `doc/erasure_switch_plan.rst`).
 
 ![Nets of the erasure switch](runs/images/eco3_change.png)
 
-The 28 nets that the erasure switch routed again, alone over the layout:
+The 42 nets that the erasure switch routed again, alone over the layout:
 from the ring node under the north macro row down to the monitor and west
-to the branch metric unit (picture of `build/eco3/final.def` from
-`scripts/change_picture.tcl`, run `eco3-1`).
+to the branch metric unit, and the ring reset from the ring node to the
+monitor group's spare flops and back to the load (picture of
+`build/eco3/final.def` from `scripts/change_picture.tcl`, run `eco3-2`).
 
 Since release 1.2 (commit bb3ca4c, which still builds it):
 
@@ -205,15 +232,17 @@ Also open: the bench holds from 10 to 12.5 ns. At 10 ns the watchdog of `config_
 60,000 cycles, and at 9 ns it trips. The two sweeps predict the crossings
 of a simulation without delays (`bench-period-1`).
 
-The figures below come from the release run `release-5`: `make signoff`
-from a clean checkout of commit 92c0543, run once without interruption
-(217 minutes), with our own checks of each layout in the same run. Its four
-released final DEFs are byte for byte those of release 1.2 and of the
-project's build (`route-8`, `eco1-2`, `eco2-2`, `eco3-1`), and every figure
-equals that of `release-4` and `release-3`. Later commits change documents
-and add `scripts/power_split.py`, which no build step runs.
+The figures of the base, `eco1` and `eco2` below come from the release run
+`release-5`: `make signoff` from a clean checkout of commit 92c0543, run
+once without interruption (217 minutes), with our own checks of each layout
+in the same run. Their final DEFs are byte for byte those of release 1.2 and
+of the project's build (`route-8`, `eco1-2`, `eco2-2`), which the rebuild
+of this release reproduced. Those of `eco3` come from the whole sign-off of
+`eco3-2` (commit bcddf9c) and our own checks of that layout; every figure
+but the frozen check's counts equals that of `eco3-1`. No release run has
+been made of release 1.4 as a whole.
 
-| Target (specification), all from `release-5` | Limit | base | eco1 | eco2 | eco3 |
+| Target (specification), from `release-5` and, for eco3, `eco3-2` | Limit | base | eco1 | eco2 | eco3 |
 | --- | --- | --- | --- | --- | --- |
 | Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +0.160 ns | +0.111 ns | +0.111 ns | +0.109 ns |
 | Hold at every corner, both modes | slack >= 0 | +0.114 ns (ff) | +0.114 ns | +0.114 ns | +0.114 ns |
@@ -230,8 +259,8 @@ and add `scripts/power_split.py`, which no build step runs.
 | Signal layers | met1 to met4 | met1 to met4, met5 supply only | same | same | same |
 | Static IR drop per rail, 8 mW per macro | 3% | 0.39% (6.99 mV) | 0.39% (7.03 mV) | 0.39% (7.03 mV) | 0.39% (7.03 mV) |
 | Power, workload, typical corner | none | 212.2 mW | 212.7 mW | 212.8 mW | 212.8 mW |
-| Start cells moved, resized or removed: own count (`flow/eco_count.tcl`) | at most 200 | n/a | 0, 58 added | 10: 3 moved, 7 removed, 45 added | 0, 0 added (8 spares rewired) |
-| The same by sign-off's frozen check | at most 200 | n/a | 0 removed, 51 added | 10 removed, 45 added | 2 removed, 2 added |
+| Start cells moved, resized or removed: own count (`flow/eco_count.tcl`) | at most 200 | n/a | 0, 58 added | 10: 3 moved, 7 removed, 45 added | 0, 0 added (15 spares rewired) |
+| The same by sign-off's frozen check | at most 200 | n/a | 0 removed, 51 added | 10 removed, 45 added | 5 removed, 5 added |
 | DRC and LVS | clean | 0 markers, LVS clean | clean | clean | clean |
 | Bench coverage (lines, branches) | 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30, 20 | 30, 20 | 30, 20 |
@@ -240,9 +269,9 @@ The two cell counts differ by a counting rule, and either count stays far
 below the limit. The frozen check leaves out cells with no output (the 7
 antenna diodes of `eco1`, 3 of `eco2`), and it matches cells by name, so a
 spare flop renamed to its register counts as removed and added (3 in `eco2`,
-2 in `eco3`), where our count follows the spare to its new name and sees a
+5 in `eco3`), where our count follows the spare to its new name and sees a
 move in `eco2` and nothing in `eco3`, whose flops stay where they were
-(`eco1-1`, `eco2-1`, `eco3-1`).
+(`eco1-1`, `eco2-1`, `eco3-2`).
 
 SRAM timing, power and IR drop rest on the macros' typical-only views, so
 their figures are estimates. The RTL of the base is frozen at commit 9b44ec3
@@ -265,7 +294,7 @@ again.
 | `make eco1`, `make eco2`, `make eco3` | the functional changes, each a layout stage on the routed database of the revision before it, in `build/eco1/` to `build/eco3/`; `eco3` in metal only |
 | `make eco1-src eco1-bench eco1-synth` (and `eco2-`, `eco3-`) | the patched copies of the sources, their model checks and bench runs, and their synthesis |
 | `make views` | hand-off views of the four released revisions and the speed grade, each in its `views/` folder (`make eco1-views`, `eco2-views`, `eco3-views` or `burwell_vd_90-views` makes those of one): GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode |
-| `make signoff` | all four revisions from a clean checkout and their views, the check of their final DEFs against `runs/release-3.sha256`, the four sign-off runs two at a time and our own checks of each layout, then the speed grade's layout, sign-off and own checks |
+| `make signoff` | all four revisions from a clean checkout and their views, the check of their final DEFs against `runs/eco3-2.sha256`, the four sign-off runs two at a time and our own checks of each layout, then the speed grade's layout, sign-off and own checks |
 | `make released-defs` | the check of the four released final DEFs against their SHA-256 values alone |
 | `make burwell_vd_90` (and `burwell_vd_90-src`, `-bench`, `-own-bench`, `-diff`, `-checks`, `-acs-unit-timing`) | the 90 MHz speed grade: its source copy with its checks, `eco3`'s bench at 11.111 ns, its own bench, the difference of each rewritten module against `eco3`, synthesis to GDS in `build/burwell_vd_90/`, our own checks (`burwell_vd_90/README.rst`) |
 | `make bench-periods` | every run of the four revisions' benches on the RTL at the core periods of `BENCH_PERIODS` (12.5, 11.111 and 10.0 ns), one line a run in `build/bench-periods/summary.txt` |
