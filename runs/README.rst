@@ -352,3 +352,11 @@ typical-only SRAM views, so it is an estimate.
      - 324 tracks on 317 edges after the repairs
      - 0 (router), sign-off DRC 0, no antenna violation
      - 71,199 cells synthesized, 801,691 um2 routed, 43.2% of the free area, die 5,032,927 um2
+   * - `release-6 <release-6.rst>`_
+     - make signoff from a clean checkout of b303fac, release 1.4: four released revisions (eco3 with the ring reset in the core domain) and the speed grade
+     - +0.160 / +0.111 / +0.111 / +0.109, speed grade +0.290 (sign-off)
+     - 0
+     - +0.114; speed grade +0.094
+     - as eco3-2 and pass-90-3
+     - 0 in all five, SIGNOFF PASS in all five
+     - final DEFs byte for byte those of release-3 (base, eco1, eco2), eco3-2 and pass-90-3

@@ -30,14 +30,13 @@ array in the band between them, and SV4 and SV5 at its east end (picture of
 | base | the frozen design (RTL freeze, specification) | `route-8`, `make final` | **SIGNOFF PASS**, 30 checks |
 | eco1 | base plus erasures (`eco/eco1.patch`) | `eco1-2`, `make eco1` on the routed base | **SIGNOFF PASS**, 31 checks with the frozen table |
 | eco2 | eco1 plus the sticky status bit (`eco/eco2.patch`) | `eco2-2`, `make eco2` on the routed eco1 | **SIGNOFF PASS**, 31 checks with the frozen table |
-| eco3 | eco2 plus the erasure switch, `WINDOW` bit 4, and the ring reset in the core domain (`eco/eco3.patch`), in metal only | `eco3-2`, `make eco3` on the routed eco2 | **SIGNOFF PASS**, 30 checks with the frozen table (`base_layers` kept) |
-| burwell_vd_90 | eco3 at 90 MHz, RTL of its own (`burwell_vd_90/`) | `pass-90-3`, `make burwell_vd_90` | **SIGNOFF PASS**, 29 checks |
+| eco3 | eco2 plus the erasure switch, `WINDOW` bit 4, and the ring reset in the core domain (`eco/eco3.patch`), in metal only | `eco3-2`, `make eco3` on the routed eco2 | **SIGNOFF PASS**, 31 checks with the frozen table (`base_layers` kept) |
+| burwell_vd_90 | eco3 at 90 MHz, RTL of its own (`burwell_vd_90/`) | `pass-90-3`, `make burwell_vd_90` | **SIGNOFF PASS**, 30 checks |
 
-The sign-off column of the base, `eco1` and `eco2` is that of the release
-run `release-5` (below), and those of `eco3` and the speed grade are their
-whole sign-off runs in `eco3-2` and `pass-90-3` (commit bcddf9c), after
-which the lock, design, bench, coverage, mutant and gate-level checks ran
-again on both with the bench of commit 69a01cb. What
+The sign-off column is that of the release run `release-6`: `make signoff`
+from a clean checkout of commit b303fac, run once (104 minutes), with our
+own checks of each layout (below). It rebuilt every layout byte for byte
+and repeated the figures of `eco3-2` and `pass-90-3`. What
 stays open is in `signoff/pending`, each row with its reason and attempts:
 the global route's overflow before detailed routing (own target, every
 revision) and the monitor's carrier-phase flag (specification). Neither is a
@@ -74,7 +73,7 @@ credits the driver's diffusion to a macro pin on met4 where sign-off's check
 does not (`pass-90-2`). The outline is sized from the frozen netlist's
 routed cell area at 44%.
 
-| Target (speed grade), sign-off of `pass-90-3` (layout of commit bcddf9c) | Limit | burwell_vd_90 |
+| Target (speed grade), sign-off of `pass-90-3` (layout of commit bcddf9c), again in `release-6` (commit b303fac) | Limit | burwell_vd_90 |
 | --- | --- | --- |
 | Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 11.111 ns, slack >= 0 | +0.290 ns |
 | Hold at every corner, both modes | slack >= 0 | +0.094 ns (ff) |
@@ -232,17 +231,16 @@ Also open: the bench holds from 10 to 12.5 ns. At 10 ns the watchdog of `config_
 60,000 cycles, and at 9 ns it trips. The two sweeps predict the crossings
 of a simulation without delays (`bench-period-1`).
 
-The figures of the base, `eco1` and `eco2` below come from the release run
-`release-5`: `make signoff` from a clean checkout of commit 92c0543, run
-once without interruption (217 minutes), with our own checks of each layout
-in the same run. Their final DEFs are byte for byte those of release 1.2 and
-of the project's build (`route-8`, `eco1-2`, `eco2-2`), which the rebuild
-of this release reproduced. Those of `eco3` come from the whole sign-off of
-`eco3-2` (commit bcddf9c) and our own checks of that layout; every figure
-but the frozen check's counts equals that of `eco3-1`. No release run has
-been made of release 1.4 as a whole.
+The figures below come from the release run `release-6`: `make signoff`
+from a clean checkout of commit b303fac, run once without interruption (104
+minutes), with our own checks of each layout in the same run. The final
+DEFs of the base, `eco1` and `eco2` are byte for byte those of release 1.2
+(`route-8`, `eco1-2`, `eco2-2`) and that of `eco3` is that of `eco3-2`; the
+figures of the first three equal those of `release-5`, and those of `eco3`
+equal those of `eco3-1` but for the frozen check's counts. Later commits
+change documents and run records only.
 
-| Target (specification), from `release-5` and, for eco3, `eco3-2` | Limit | base | eco1 | eco2 | eco3 |
+| Target (specification), all from `release-6` | Limit | base | eco1 | eco2 | eco3 |
 | --- | --- | --- | --- | --- | --- |
 | Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.4 ns uncertainty | 12.5 ns, slack >= 0 | +0.160 ns | +0.111 ns | +0.111 ns | +0.109 ns |
 | Hold at every corner, both modes | slack >= 0 | +0.114 ns (ff) | +0.114 ns | +0.114 ns | +0.114 ns |
